@@ -1,0 +1,49 @@
+# Kellyite-KPN build
+
+include flow/common.mk
+include flow/synth.mk
+include flow/pnr.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all
+all: synth
+
+# Database that the early sign-off run of each level reads
+EARLY_INPUT_kpn_gen ?= $(BUILD)/kpn_gen/place.odb
+EARLY_INPUT_kpn_app ?= $(BUILD)/kpn_app/synth.v
+EARLY_INPUT_kpn_top ?= $(BUILD)/kpn_top/synth.v
+
+# Sign-off runs of a level while working: sources and bench, and the
+# constraints and taps before routing
+define signoff_rules
+.PHONY: bench-$(1:kpn_%=%) early-$(1:kpn_%=%)
+bench-$(1:kpn_%=%):
+	@mkdir -p $(BUILD)/$(1)
+	@echo "bench: signoff $(1) --only lock,design,bench, log in $(BUILD)/$(1)/bench.log"
+	@$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench -j $(NUM_THREADS) >$(BUILD)/$(1)/bench.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/bench.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/bench.log
+
+early-$(1:kpn_%=%): $$(EARLY_INPUT_$(1))
+	@echo "early: signoff $(1) --early $$<, log in $(BUILD)/$(1)/early.log"
+	@$(SIGNOFF) run signoff/$(1).toml --early $$< -j $(NUM_THREADS) >$(BUILD)/$(1)/early.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/early.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/early.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+.PHONY: bench early
+bench: bench-gen bench-app bench-top
+early: early-gen early-app early-top
+
+# CI: the benches, the generator tile through global placement with its
+# floorplan and scan check, and the early runs of every level. The place
+# and route rules add the placement and its check to test-flow.
+.PHONY: test test-flow
+test: bench test-flow early
+test-flow:
+	@test -s $(BUILD)/kpn_gen/place.odb || { echo "test: kpn_gen is not placed"; exit 1; }
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff

@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix that the
+design carries, and the test or run that covers it. Rows R1 to R9 come from
+the review of the plan, and rows S1 to S4 from a second reading of the plan
+and the requirements. Test names are runs of the top-level testbench
+(``tb/kpn_tb.sv``) or checks of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At W = 960 tile 0 can finish row y+1 and present row y+2 while the
+       application still reads row y. A one-bit row parity sees row y+2 as
+       row y and overwrites a kernel before it is read.
+     - high
+     - 2-bit row phase on every position, running across frames and cleared
+       only by ``rst_n``; write when the phases are equal and the column is
+       at or after the read column, or one phase ahead and before it
+     - runs ``geometry`` (W = 957 and 960, frames back to back, W changing
+       960, 100, 960) and ``workload``, every pixel against the model
+   * - R2
+     - A kernel found missing after its completing beat was accepted stalls
+       the pipeline, and a feature pause of 20 clocks sends the pixel out
+       about 30 clocks after its beat.
+     - high
+     - the completing beat is accepted only once its kernel read has been
+       issued, checked one beat ahead into a TREADY flop; accepted beats are
+       never stalled
+     - run ``pauses`` (feature pauses of 20, 200 and 1,000 clocks mid-row and
+       at frame start); the scoreboard asserts at most 10 clocks on every
+       pixel
+   * - R3
+     - Base synthesis removes sum bit 7 and the reserved status flop, so the
+       respin needs more than 30 gates.
+     - high
+     - sum bit 7 registered into ``kpn_app_clamp`` with named pre-clamp and
+       overflow nets; a STATUS holding flop driven by a kept tie cell, with
+       its read term; spare flops in both domains
+     - netlist query after each base build; dry run of both respin scripts
+       on the first routed base (not run yet)
+   * - R4
+     - A core-register write during ``rst_n`` alone never completes, and a
+       beat is taken at the edge where the reset acts.
+     - high
+     - reset-state crossings in both directions; core accesses during a core
+       reset end at once with PSLVERR; TREADY falls one clock before the
+       logic resets
+     - runs ``core_reset``, ``apb_reset`` and ``both_resets``; the crossings
+       check of sign-off
+   * - R5
+     - Balancing the top's tree to the partitions' clock pins leaves the slot
+       path about 85 ps short and needs about 3,000 hold buffers at FF.
+     - high
+     - each partition's insertion delay per corner is its clock pin's
+       latency; SRAM clock pins clocked early; two copies of the read
+       position at the application's bank-facing edges
+     - flat timing at SS and FF with the slot-path slack and the hold-buffer
+       count (not run yet)
+   * - R6
+     - With a read every clock and no write mask, a preset write gets no
+       memory cycle.
+     - medium
+     - read, merge and write cycles win over projection reads in all four
+       tiles at once; the write completes 4 clocks after issue
+     - run ``presets`` (all 16 presets loaded during full-rate streaming)
+   * - R7
+     - A 1.5% share for the top is too small for a point-fed M7 with a third
+       of it removed.
+     - medium
+     - 2.0% in the top and 1.0% in each partition; M7 bands only over tile
+       interiors; feed points on every third strap, 40 um apart
+     - sign-off ``ir`` at each level (not run yet)
+   * - R8
+     - At 20 multipliers the throughput figure over rows 0 to 7 reads about
+       927, not 800.
+     - medium
+     - the figure counts rows 8 to H-1 of a stripe at least 16 rows tall
+     - run ``workload``, which prints ``FIGURE pixels_per_kclock``
+   * - R9
+     - With weights summing to 256 an 18-bit adder tree would do.
+     - none
+     - not adopted; the tree stays 23 bits and the clamp is real logic,
+       because the application does not rely on the generator
+     - coverage exclusion of the unreachable clamp branch, with its reason
+   * - S1
+     - A feature pause leaves kernel x unwritten while the application,
+       fetching ahead, reads the stale kernel and moves past it. The write
+       is then refused for ever and the luma beat waits for it.
+     - high
+     - the application reads a kernel only when the bank's last written tag
+       shows it written; the top accepts a completing beat only after the
+       read of its kernel was issued
+     - run ``pauses``; the scoreboard checks every kernel against the model
+   * - S2
+     - An asynchronously asserted reset makes TREADY and synchronous reset
+       logic change between clock edges.
+     - high
+     - resets are synchronized in assertion and release by flops without an
+       asynchronous clear; TREADY falls from a flop one clock ahead; the
+       minimum reset length counts those clocks
+     - runs ``core_reset`` and ``both_resets``; sign-off ``structure`` and
+       ``crossings``
+   * - S3
+     - After ``rst_n`` alone the streams can resume at different frames, and
+       luma is filtered with the next frame's kernels without any error.
+     - medium
+     - the specification requires the source to restart both streams at the
+       first beat of the same frame after ``rst_n``
+     - run ``core_reset`` includes a reset during the last row of a frame
+   * - S4
+     - The current that runs along a tile's M6 under a reserved M7 band is
+       counted by neither level's IR run.
+     - medium
+     - a partition's IR run feeds its M6 pins only where the top's M7 straps
+       cross them, at the same places in every orientation
+     - sign-off ``ir`` of ``kpn_gen`` with those feed points (not run yet)

@@ -1,0 +1,98 @@
+# Top
+include = "signoff/kpn_top.limits.toml"
+design = "designs/kpn_top.json"
+patience = 2
+
+[files]
+synth = "build/kpn_top/synth.v"
+odb = "build/kpn_top/final.odb"
+gds = "build/kpn_top/final.gds"
+
+# Hardened partitions, with their views at each corner
+[[macro]]
+name = "kpn_gen"
+lef = "build/kpn_gen/abstract/kpn_gen.lef"
+gds = "build/kpn_gen/final.gds"
+lib = { slow = "build/kpn_gen/abstract/kpn_gen_ss.lib", typical = "build/kpn_gen/abstract/kpn_gen_tt.lib", fast = "build/kpn_gen/abstract/kpn_gen_ff.lib" }
+
+[[macro]]
+name = "kpn_app"
+lef = "build/kpn_app/abstract/kpn_app.lef"
+gds = "build/kpn_app/final.gds"
+lib = { slow = "build/kpn_app/abstract/kpn_app_ss.lib", typical = "build/kpn_app/abstract/kpn_app_tt.lib", fast = "build/kpn_app/abstract/kpn_app_ff.lib" }
+
+# Memories of the top and of the partitions
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kpn_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kpn_top.shift.sdc"]
+
+# Ports that the specification gives no budget: the scan chains, and every
+# port in shift mode
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after placement; the RTL ties the scan outputs low"
+
+# Resets. In shift mode scan_mode puts the pins in place of the
+# synchronizers, and the tester holds them while the chains shift.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers with the reset pins, held still by the tester in shift mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+stages = 3
+reason = "core reset pin, synchronized on clk in assertion and release and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+stages = 2
+reason = "APB reset pin, synchronized on pclk in assertion and release and then used as a synchronous reset"
+
+# Reset states passed to the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_n_reg", "u_reset.apb_sync.sync_stage[1]*"]
+reason = "each domain's synchronized reset state, a level that changes only at reset"
+
+# APB register handshake: the request and acknowledge levels, then the
+# data that they hold still
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_reg", "u_registers.acknowledge_reg"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address*", "u_apb.request_data*", "u_apb.request_write*", "u_registers.response_data*", "u_registers.response_error*"]
+reason = "request and response words, held from before the request or acknowledge rises until the handshake returns to idle"
