@@ -116,17 +116,19 @@ module kpn_gen_projection #(
   end
 
   if (MULTIPLIERS == 25) begin : direct
-    logic signed [7:0] factor;
-
-    // Pick the feature of the word beside it; word 0 arrives with the pixel
-    always_ff @(posedge word_clk) begin
-      factor <= (capture_slot == '0) ? features[7:0] : pixel_features[8*capture_slot +: 8];
-    end
-
     // Multiplier k forms f(j) * w(j,k) in clock j, plus 256 * b(k) in clock k / 7
     for (genvar k = 0; k < 25; k++) begin : lane
       logic signed [7:0]  weight;
       logic signed [15:0] bias;
+
+      // Give every multiplier its own copy of the feature. One shared copy
+      // drives about 200 partial-product gates and costs over 100 ps at SS.
+      (* keep *) logic signed [7:0] factor;
+
+      // Pick the feature of the word beside it; word 0 arrives with the pixel
+      always_ff @(posedge word_clk) begin
+        factor <= (capture_slot == '0) ? features[7:0] : pixel_features[8*capture_slot +: 8];
+      end
 
       assign weight = current_word[8*k +: 8];
       assign bias = (word_slot == SLOT_BITS'(k / 7)) ? {current_word[200+8*(k%7) +: 8], 8'd0} : 16'sd0;

@@ -59,6 +59,11 @@ opt_clean
 select -set port_flops o:* {%ci*:+[Q]} {t:$*dff*} %i
 setattr -set keep 1 @port_flops
 
+# Keep the flops whose register the RTL marks with keep, such as the copies
+# of a feature that each multiplier of the tile gets to itself
+select -set marked_flops a:keep w:* %i {%ci1:+[Q]} {t:$*dff*} %i
+setattr -set keep 1 @marked_flops
+
 # Map to generic gates with Booth multipliers and a parallel-prefix carry
 synth -flatten -top $design -booth -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
