@@ -1,0 +1,94 @@
+# Project checks beyond sign-off
+
+CHECKS := $(BUILD)/checks
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+RTL_SOURCES := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.v))
+NETLISTS := $(foreach level,kpn_top kpn_gen kpn_app,$(BUILD)/$(level)/synth.v)
+
+# The specification's SLVT share and chain length limits
+SLVT_LIMIT := 0.28
+SCAN_MAX_LENGTH := 600
+
+CHECK_ENV := FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON)
+
+# Four-state reset simulation
+.PHONY: check-xprop check-xprop-netlist check-xprop-bad
+check-xprop:
+	@$(CHECK_ENV) checks/xprop.sh rtl $(CHECKS)/xprop/rtl $(RTL_SOURCES)
+
+check-xprop-netlist: $(NETLISTS)
+	@mkdir -p $(CHECKS)/xprop/netlist
+	@$(PYTHON) checks/cell_map.py --models $(CELL_MODELS) --output $(CHECKS)/xprop/netlist/cells.v $(NETLISTS) | \
+	  sed 's/^cell_map/xprop/'
+	@$(CHECK_ENV) checks/xprop.sh netlist $(CHECKS)/xprop/netlist $(NETLISTS) sim/*.v $(CHECKS)/xprop/netlist/cells.v
+
+# The luma stage without the reset of its frame position must leave TREADY unknown.
+XPROP_BAD_EDIT := tests/cases/checks_xprop_position/remove_reset.sed
+XPROP_BAD_FILE := $(CHECKS)/xprop/bad/kpn_top_luma.sv
+check-xprop-bad:
+	@echo "xprop: rtl with $(XPROP_BAD_EDIT) applied to rtl/kpn_top_luma.sv, which must fail"
+	@mkdir -p $(dir $(XPROP_BAD_FILE))
+	@sed -f $(XPROP_BAD_EDIT) rtl/kpn_top_luma.sv >$(XPROP_BAD_FILE)
+	@test "$$(diff rtl/kpn_top_luma.sv $(XPROP_BAD_FILE) | grep -c '^<')" = 2 || \
+	  { echo "xprop: the edit did not remove the two reset lines"; exit 1; }
+	@if $(CHECK_ENV) checks/xprop.sh bad-case $(CHECKS)/xprop/bad \
+	  $(filter-out rtl/kpn_top_luma.sv,$(RTL_SOURCES)) $(XPROP_BAD_FILE) | tee $(CHECKS)/xprop/bad.log; then \
+	  echo "xprop: the bad case passed"; exit 1; fi
+	@grep -q "^xprop: s_axis_luma_tready is x" $(CHECKS)/xprop/bad.log || \
+	  { echo "xprop: the bad case failed without an unknown s_axis_luma_tready"; exit 1; }
+	@echo "xprop: failed as it must"
+
+# Scan shift simulation of each placed level
+SCAN_DB_kpn_gen ?= $(BUILD)/kpn_gen/place.odb
+SCAN_DB_kpn_app ?= $(BUILD)/kpn_app/place.odb
+SCAN_DB_kpn_top ?= $(BUILD)/kpn_top/place.odb
+
+define scan_rules
+.PHONY: check-scan-$(1:kpn_%=%)
+check-scan-$(1:kpn_%=%): $$(SCAN_DB_$(1))
+	@$(CHECK_ENV) SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) checks/scan.sh $(1) $$< $$(dir $$<)place.log $(CHECKS)/scan/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+.PHONY: check-scan check-scan-bad
+check-scan: check-scan-gen check-scan-app check-scan-top
+
+# A cut chain and two chains that start from each other's inputs must be found.
+SCAN_BAD_CASE := tests/cases/checks_scan_broken/edit.tcl
+check-scan-bad: $(SCAN_DB_kpn_gen)
+	@echo "scan: kpn_gen with $(SCAN_BAD_CASE), which must fail"
+	@mkdir -p $(CHECKS)/scan
+	@if $(CHECK_ENV) SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) checks/scan.sh kpn_gen $< $(dir $<)place.log \
+	  $(CHECKS)/scan/bad $(SCAN_BAD_CASE) | tee $(CHECKS)/scan/bad.log; then \
+	  echo "scan: the bad case passed"; exit 1; fi
+	@for finding in "scan_out\[3\] holds x" "scan_out\[1\] carries scan_in\[2\]" "scan_out\[2\] carries scan_in\[1\]"; do \
+	  grep -q "$$finding" $(CHECKS)/scan/bad.log || { echo "scan: not found: $$finding"; exit 1; }; done
+	@echo "scan: failed as it must"
+
+# SLVT share of every level with a database, the final one first
+slvt_database = $(firstword $(wildcard $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/place.odb))
+
+.PHONY: check-slvt check-slvt-bad
+check-slvt:
+	@test -n "$(strip $(foreach level,$(LEVELS),$(call slvt_database,$(level))))" || \
+	  { echo "slvt: FAIL, no level has a database"; exit 1; }
+	@status=0; \
+	$(foreach level,$(LEVELS),\
+	  if [ -z "$(call slvt_database,$(level))" ]; then echo "slvt: $(level) skipped, no database"; \
+	  else echo "slvt: $(level) from $(call slvt_database,$(level))"; \
+	    $(CHECK_ENV) DESIGN=$(call slvt_database,$(level)) LABEL=$(level) SLVT_LIMIT=$(SLVT_LIMIT) \
+	    $(OPENROAD) -no_init -no_splash -exit checks/slvt_share.tcl 2>&1 | grep "^slvt:" || status=1; fi;) \
+	exit $$status
+
+SLVT_BAD_CASE := tests/cases/checks_slvt_crafted/slvt_heavy.v
+check-slvt-bad:
+	@echo "slvt: $(SLVT_BAD_CASE), which must fail"
+	@if $(CHECK_ENV) DESIGN=$(SLVT_BAD_CASE) TOP=slvt_heavy SLVT_LIMIT=$(SLVT_LIMIT) \
+	  $(OPENROAD) -no_init -no_splash -exit checks/slvt_share.tcl 2>&1 | grep "^slvt:"; then \
+	  echo "slvt: the bad case passed"; exit 1; fi
+	@echo "slvt: failed as it must"
+
+# All checks, and their bad inputs
+.PHONY: checks checks-bad
+checks: check-xprop check-xprop-netlist check-scan check-slvt
+checks-bad: check-xprop-bad check-scan-bad check-slvt-bad
