@@ -5,6 +5,7 @@ SYNTH_SCRIPT := flow/synth/synth.tcl
 # Hardened blocks below a level, and modules that keep their hierarchy
 BLACKBOXES_kpn_top := kpn_gen kpn_app
 KEEP_MODULES_kpn_app := kpn_app_clamp
+KEEP_MODULES_kpn_top := kpn_top_take
 
 # Logic mapping of each level, and the delay that the default mapping aims
 # at in ps: the period less uncertainty, flop overhead, derates and a margin
