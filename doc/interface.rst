@@ -226,7 +226,7 @@ has no effect. Writes to ID and APB_STATUS are ignored and complete without
 error.
 
 PRESET_DATA
-   Offset 0x800 + 4o, with o = 32 * word + lane, writes bits
+   Offset 0x800 + 32 * word + 4 * lane writes bits
    [32 * lane + 31 : 32 * lane] of preset word ``word`` (0 to 63) in all
    four tiles. Preset p, feature j is word 4p + j. Reads return 0 without
    error. The memories are not reset.
