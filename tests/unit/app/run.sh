@@ -9,7 +9,7 @@ cd "$root"
 
 sources="rtl/kpn_app.sv rtl/kpn_app_luma.sv rtl/kpn_app_window.sv rtl/kpn_app_fetch.sv
   rtl/kpn_app_kernel_fifo.sv rtl/kpn_app_multiplier.sv rtl/kpn_app_adder.sv rtl/kpn_app_clamp.sv
-  rtl/kpn_sram_256x64.sv rtl/kpn_clock_gate.sv sim/fakeram_256x64.v tests/unit/app/ICGx1_ASAP7_75t_R.v"
+  rtl/kpn_sram_256x64.sv rtl/kpn_clock_gate.sv sim/fakeram_256x64.v tests/unit/cells/ICGx1_ASAP7_75t_R.v"
 
 echo "lint kpn_app"
 verilator --lint-only -Wall --top-module kpn_app tests/unit/app/lint.vlt $sources

@@ -10,7 +10,7 @@ here=$root/tests/unit/gen
 
 softmax_sources="$rtl/kpn_gen_softmax.sv $rtl/kpn_gen_maximum.sv $rtl/kpn_gen_exponent.sv
   $rtl/kpn_gen_reciprocal.sv $rtl/kpn_gen_normalize.sv $rtl/kpn_gen_residual.sv
-  $rtl/kpn_clock_gate.sv $here/ICGx1_ASAP7_75t_R.v"
+  $rtl/kpn_clock_gate.sv $here/../cells/ICGx1_ASAP7_75t_R.v"
 tile_sources="$softmax_sources $rtl/kpn_gen.sv $rtl/kpn_gen_preset.sv $rtl/kpn_gen_projection.sv
   $rtl/kpn_sram_64x256.sv $root/sim/fakeram7_64x256.v"
 

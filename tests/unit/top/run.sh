@@ -12,7 +12,7 @@ cd "$root"
 sources="$rtl/kpn_top_reset.sv $rtl/kpn_top_apb.sv $rtl/kpn_top_registers.sv $rtl/kpn_top_luma.sv $rtl/kpn_top_take.sv
   $rtl/kpn_top_features.sv $rtl/kpn_top_bank.sv $rtl/kpn_top_kernel_return.sv $rtl/kpn_sync.sv
   $rtl/kpn_sram_256x256.sv $clock_gate sim/fakeram7_256x256.v
-  tests/unit/top/ICGx1_ASAP7_75t_R.v tests/unit/top/TIELOx1_ASAP7_75t_R.v"
+  tests/unit/cells/ICGx1_ASAP7_75t_R.v tests/unit/cells/TIELOx1_ASAP7_75t_R.v"
 
 echo "build the unit test"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
