@@ -415,31 +415,41 @@ between B0 and B2, and filtered luma leaves through the gap between B1 and
 B3. Each bank's pins face the lane between it and the application.
 
 The partitions are rectangles at 52% utilization (cells, taps and macros
-over the core area), and the channels between two partitions are at most
-12 um wide. The first sizes follow from the cell estimates and are corrected
-from synthesis.
+over the core area, on the routed database), and the channels between two
+partitions are at most 12 um wide. The plan's first sizes came from the cell
+estimates. The outlines below are derived from synthesis instead: each core
+holds the synthesized cell area plus 25% for scan, repair, the clock tree
+and hold buffers, and its macros, at 52%.
 
-.. list-table:: First sizes
+.. list-table:: Outlines
    :header-rows: 1
 
    * - Region
-     - Size (um)
+     - Plan (um)
+     - Derived (um)
      - Derivation
    * - tile
      - 125 x 83
-     - 24,000 cells and one 33.25 x 46.8 memory at 52%
+     - 157.25 x 97.20
+     - 36,000 cells (4,836 um2) and one 33.25 x 46.8 memory; the height
+       makes the die about twice as wide as tall
    * - bank column
+     - 45 wide
      - 45 wide
      - a 33.25 x 84 bank and a lane of top logic facing its pins
    * - application
      - 65 x 178
-     - 20,000 cells and four 16.72 x 42 memories at 52%
-   * - north strip
-     - 14 high
-     - APB registers, crossings and the feature bus
+     - 63.94 x 205.20
+     - 20,000 cells (2,923 um2) and four 16.72 x 42 memories; as tall as
+       two tiles and their channel
+   * - channel
+     - at most 12
+     - 10.80
+     - between the two tiles of a column
    * - die
      - about 405 x 192
-     - two tiles, two bank columns and the application, plus channels
+     - 471.31 x 221.40
+     - two tiles, two bank columns, the application and the north strip
 
 Partitions route on M1 to M6 with their supply pins on M6. The top routes on
 M1 to M7. One third of the die width is covered by M7 routing blockages for
