@@ -3,6 +3,7 @@
 include flow/common.mk
 include flow/synth.mk
 include flow/pnr.mk
+include checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all
@@ -36,13 +37,12 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 bench: bench-gen bench-app bench-top
 early: early-gen early-app early-top
 
-# CI: the benches, the generator tile through global placement with its
-# floorplan and scan check, and the early runs of every level. The place
-# and route rules add the placement and its check to test-flow.
+# CI: the benches, the generator tile through placement with its floorplan
+# and scan check (seen failing on a case with wrong settings), and the early
+# runs of every level
 .PHONY: test test-flow
 test: bench test-flow early
-test-flow:
-	@test -s $(BUILD)/kpn_gen/place.odb || { echo "test: kpn_gen is not placed"; exit 1; }
+test-flow: place-gen check-place-gen check-bad-case
 
 .PHONY: clean
 clean:

@@ -1,0 +1,95 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Setup is at SS
+and hold at FF, both with 5% OCV and the specified uncertainty; placement
+figures use estimated wire parasitics and ideal clocks. Cell area counts
+standard cells without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - all
+     - synthesis
+     - gen +32.6, app +32.9, top +100
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,768 / 2,919 / 842
+     - :doc:`001-first-synthesis`
+   * - place-gen-1
+     - kpn_gen
+     - placement
+     - -130.0
+     - -12,497.7
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`002-tile-feature-fanout`
+   * - place-gen-2
+     - kpn_gen
+     - placement
+     - -4.3
+     - -17.3
+     - not run
+     - 0
+     - not run
+     - 5,430.5
+     - :doc:`002-tile-feature-fanout`
+   * - place-app-1
+     - kpn_app
+     - placement
+     - +14.1
+     - 0
+     - not run
+     - 0
+     - not run
+     - 3,313.6
+     -
+   * - place-top-1
+     - kpn_top
+     - placement
+     - -77.8
+     - -936.8
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`003-top-luma-tvalid`
+   * - place-top-2
+     - kpn_top
+     - placement
+     - -11.6
+     - -320.8
+     - not run
+     - 0
+     - not run
+     - 1,116.9
+     - :doc:`003-top-luma-tvalid`
+
+Testbench and mutants
+---------------------
+
+All 12 runs of the top-level testbench pass on the RTL (``make bench``).
+The workload reads ``FIGURE pixels_per_kclock 1000``, and every pixel of
+every run leaves 9 clocks after its completing beat. A mutant run of the
+top level caught 29 of 30 mutants over all modules and 19 of 20 in control
+logic. The two survivors are a lost reset on the projection's word-valid
+flag, and the bank 3 write flag inverted where the bank's written tag is
+updated. By reasoning, the second changes the tag only while a kernel waits for its slot,
+and the application reads that kernel at least three clocks after the tag
+moves, by which time the write has happened, so no test at the ports has
+shown it yet.
