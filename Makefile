@@ -14,16 +14,20 @@ EARLY_INPUT_kpn_gen ?= $(BUILD)/kpn_gen/place.odb
 EARLY_INPUT_kpn_app ?= $(BUILD)/kpn_app/synth.v
 EARLY_INPUT_kpn_top ?= $(BUILD)/kpn_top/synth.v
 
+# Checks of the bench that CI runs on every level
+BENCH_CHECKS := lock,design,bench,mutants
+
 # Sign-off runs of a level while working: sources and bench, and the
 # constraints and taps before routing
 define signoff_rules
 .PHONY: bench-$(1:kpn_%=%) early-$(1:kpn_%=%)
 bench-$(1:kpn_%=%):
 	@mkdir -p $(BUILD)/$(1)
-	@echo "bench: signoff $(1) --only lock,design,bench, log in $(BUILD)/$(1)/bench.log"
-	@$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench -j $(NUM_THREADS) >$(BUILD)/$(1)/bench.log 2>&1 || \
+	@echo "bench: signoff $(1) --only $(BENCH_CHECKS), log in $(BUILD)/$(1)/bench.log"
+	@$(SIGNOFF) run signoff/$(1).toml --only $(BENCH_CHECKS) -j $(NUM_THREADS) --out $(BUILD)/$(1)/signoff-bench \
+	  >$(BUILD)/$(1)/bench.log 2>&1 || \
 	  { tail -20 $(BUILD)/$(1)/bench.log; exit 1; }
-	@tail -1 $(BUILD)/$(1)/bench.log
+	@grep -E "^(PASS|FAIL|OPEN) |note: survivor|^SIGNOFF" $(BUILD)/$(1)/bench.log
 
 early-$(1:kpn_%=%): $$(EARLY_INPUT_$(1))
 	@echo "early: signoff $(1) --early $$<, log in $(BUILD)/$(1)/early.log"
