@@ -85,11 +85,38 @@ Testbench and mutants
 
 All 12 runs of the top-level testbench pass on the RTL (``make bench``).
 The workload reads ``FIGURE pixels_per_kclock 1000``, and every pixel of
-every run leaves 9 clocks after its completing beat. A mutant run of the
-top level caught 29 of 30 mutants over all modules and 19 of 20 in control
-logic. The two survivors are a lost reset on the projection's word-valid
-flag, and the bank 3 write flag inverted where the bank's written tag is
-updated. By reasoning, the second changes the tag only while a kernel waits for its slot,
-and the application reads that kernel at least three clocks after the tag
-moves, by which time the write has happened, so no test at the ports has
-shown it yet.
+every run leaves 9 clocks after its completing beat. The mutant draws of
+every level pass their bars (commit 7fc0797). Survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Level
+     - Mutant
+     - Why no test catches it yet
+   * - kpn_top
+     - lost reset on the projection's word-valid flag
+     - not analysed yet
+   * - kpn_top
+     - bank 3's write flag inverted where the written tag is updated
+     - by reasoning, the tag moves only while a kernel waits for its slot,
+       and the application reads that kernel three clocks after the tag
+       moves, when the write has happened
+   * - kpn_gen
+     - clock gate test enable inverted in one tile's preset request gate
+     - the gated register's input does not change while the gate is off
+       in any run, so a free-running clock looks the same
+   * - kpn_gen
+     - residual bit 7 stuck at 0
+     - the residual never exceeds 28, so the bit is always 0 (equivalent)
+   * - kpn_app
+     - clock of one kernel FIFO entry's gate inverted
+     - not analysed yet
+   * - kpn_app
+     - geometry taken on every luma beat instead of the first
+     - the top changes ``cfg_width`` and ``cfg_height`` only with a first
+       beat, so the registers see the same value
+   * - kpn_app
+     - one bit of the next word's column offset at frame start inverted
+     - not analysed yet
