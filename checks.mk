@@ -88,7 +88,51 @@ check-slvt-bad:
 	  echo "slvt: the bad case passed"; exit 1; fi
 	@echo "slvt: failed as it must"
 
+# Spare cells of each level, from its final database once there is one
+# The share and distance are the specification's. The kinds are those that the two
+# respin changes take.
+SPARE_SHARE := 0.02
+SPARE_DISTANCE := 30
+SPARE_KINDS := xor2 xnor2 and2 nand2 nor2 or2 inv ao21 oa21 flop
+SPARE_ENV = $(CHECK_ENV) SPARE_SHARE=$(SPARE_SHARE) SPARE_DISTANCE=$(SPARE_DISTANCE) \
+  SPARE_KINDS="$(SPARE_KINDS)" SPARE_CLOCKS="clk pclk"
+
+define spare_check_rules
+.PHONY: check-spares-$(1:kpn_%=%)
+check-spares-$(1:kpn_%=%): $$(call spare_database,$(1))
+	@mkdir -p $(CHECKS)/spares
+	@$(SPARE_ENV) DESIGN=$$< LABEL=$(1) $(OPENROAD) -no_init -no_splash -exit checks/spares.tcl 2>&1 | \
+	  tee $(CHECKS)/spares/$(1).log | grep "^spares:"
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_check_rules,$(level))))
+
+# The application placed with a grid designed for 60 um must fail on distance.
+SPARE_BAD_SETTINGS := tests/cases/checks_spares_sparse/kpn_app.tcl
+SPARE_BAD_DIR := $(CHECKS)/spares/sparse
+SPARE_BAD_PLACE := $(PNR_DIR)/place.tcl $(PNR_DIR)/scan.tcl $(PNR_DIR)/spares.tcl $(PNR_DIR)/report.tcl
+$(eval $(call content_key,$(SPARE_BAD_DIR)/place.key,$(BUILD)/kpn_app/pdn.odb $(SPARE_BAD_SETTINGS) \
+  $(PNR_COMMON) $(PNR_LEVEL_FILES_kpn_app) $(SPARE_BAD_PLACE) $(call pnr_sdc,kpn_app),$(PNR_SETTINGS)))
+
+$(SPARE_BAD_DIR)/place.odb: $(SPARE_BAD_DIR)/place.key
+	@echo "place: kpn_app with $(SPARE_BAD_SETTINGS), log in $(SPARE_BAD_DIR)/place.log"
+	@ln -sf $(foreach file,pdn.odb synth.v floorplan.rpt,$(abspath $(BUILD)/kpn_app/$(file))) $(SPARE_BAD_DIR)/
+	@$(call PNR_ENV,kpn_app) BUILD_DIR=$(SPARE_BAD_DIR) PNR_SETTINGS=$(SPARE_BAD_SETTINGS) \
+	  $(OPENROAD) -no_init -no_splash -exit $(PNR_DIR)/place.tcl >$(SPARE_BAD_DIR)/place.log 2>&1 || \
+	  { grep -E "ERROR|Error" $(SPARE_BAD_DIR)/place.log | tail -5; exit 1; }
+	@grep "^Spare" $(SPARE_BAD_DIR)/place.log
+
+.PHONY: check-spares check-spares-bad
+check-spares: check-spares-gen check-spares-app check-spares-top
+
+check-spares-bad: $(SPARE_BAD_DIR)/place.odb
+	@echo "spares: kpn_app placed with $(SPARE_BAD_SETTINGS), which must fail"
+	@if $(SPARE_ENV) DESIGN=$< LABEL=kpn_app_sparse $(OPENROAD) -no_init -no_splash -exit checks/spares.tcl 2>&1 | \
+	  tee $(SPARE_BAD_DIR)/check.log | grep "^spares:"; then echo "spares: the bad case passed"; exit 1; fi
+	@grep -q "^spares: FAIL kpn_app_sparse distance_" $(SPARE_BAD_DIR)/check.log || \
+	  { echo "spares: the bad case failed without a distance finding"; exit 1; }
+	@echo "spares: failed as it must"
+
 # All checks, and their bad inputs
 .PHONY: checks checks-bad
-checks: check-xprop check-xprop-netlist check-scan check-slvt
-checks-bad: check-xprop-bad check-scan-bad check-slvt-bad
+checks: check-xprop check-xprop-netlist check-scan check-slvt check-spares
+checks-bad: check-xprop-bad check-scan-bad check-slvt-bad check-spares-bad

@@ -34,14 +34,14 @@ endef
 define partition_rules
 $(call pnr_stage,$(1),floorplan,$(BUILD)/$(1)/synth.v,$(PNR_DIR)/floorplan.tcl,$(PNR_DIR)/floorplan_steps.tcl $(PNR_DIR)/scan.tcl designs/$(1).json)
 $(call pnr_stage,$(1),pdn,$(BUILD)/$(1)/floorplan.odb,$(PNR_DIR)/pdn.tcl)
-$(call pnr_stage,$(1),place,$(BUILD)/$(1)/pdn.odb,$(PNR_DIR)/place.tcl,$(PNR_DIR)/scan.tcl $(PNR_DIR)/report.tcl $(call pnr_sdc,$(1)))
+$(call pnr_stage,$(1),place,$(BUILD)/$(1)/pdn.odb,$(PNR_DIR)/place.tcl,$(PNR_DIR)/scan.tcl $(PNR_DIR)/spares.tcl $(PNR_DIR)/report.tcl $(call pnr_sdc,$(1)))
 endef
 $(foreach level,kpn_gen kpn_app,$(eval $(call partition_rules,$(level))))
 
 # Stages of the top, from the partitions' views
 $(eval $(call pnr_stage,kpn_top,floorplan,$(BUILD)/kpn_top/synth.v $(call block_views,kpn_top),$(PNR_DIR)/top_floorplan.tcl,$(PNR_DIR)/floorplan_steps.tcl $(PNR_DIR)/scan.tcl designs/kpn_top.json))
 $(eval $(call pnr_stage,kpn_top,pdn,$(BUILD)/kpn_top/floorplan.odb,$(PNR_DIR)/top_pdn.tcl))
-$(eval $(call pnr_stage,kpn_top,place,$(BUILD)/kpn_top/pdn.odb $(call block_views,kpn_top),$(PNR_DIR)/place.tcl,$(PNR_DIR)/scan.tcl $(PNR_DIR)/report.tcl $(call pnr_sdc,kpn_top)))
+$(eval $(call pnr_stage,kpn_top,place,$(BUILD)/kpn_top/pdn.odb $(call block_views,kpn_top),$(PNR_DIR)/place.tcl,$(PNR_DIR)/scan.tcl $(PNR_DIR)/spares.tcl $(PNR_DIR)/report.tcl $(call pnr_sdc,kpn_top)))
 
 # Views of a placed partition for the top
 # Each corner is written in a session of its own, so that the fast view keeps its own
@@ -86,6 +86,18 @@ check-bad-case: $(BUILD)/kpn_gen/place.odb
 	@for item in routing_layers macro_orientation scan_chain_count; do \
 	  grep -q "^FAIL $$item" $(BUILD)/kpn_gen/check_bad.log || { echo "check: $$item was not caught"; exit 1; }; done
 	@echo "check: failed as it must"
+
+# Spare-cell map of a level, from its final database once there is one
+# Placement writes the map of the placed database itself.
+spare_database = $(firstword $(wildcard $(BUILD)/$(1)/final.odb) $(BUILD)/$(1)/place.odb)
+define spare_map_rules
+.PHONY: spare-map-$(1:kpn_%=%)
+spare-map-$(1:kpn_%=%): $$(call spare_database,$(1))
+	@$(call PNR_ENV,$(1)) SPARE_DB=$$< $(OPENROAD) -no_init -no_splash -exit $(PNR_DIR)/spares.tcl \
+	  >$(BUILD)/$(1)/spare_map.log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/$(1)/spare_map.log | tail -5; exit 1; }
+	@grep "^Spare map" $(BUILD)/$(1)/spare_map.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_map_rules,$(level))))
 
 # Short names
 define short_rules

@@ -33,3 +33,11 @@ set setting(pins) [list \
   east 0.53 0.76 [concat [bus krd_east_phase 2] [bus krd_east_column 10] krd_east_fetch [bus krd_east_fetch_column 10] [bank_tags 1] [bus krd_east_kernel 100 100]] \
   north 0.32 0.68 [concat [bus scan_in 8] scan_en [bus cfg_width 10] clk rst_n [bus cfg_height 12] [bus scan_out 8]] \
 ]
+
+# Spare cells
+# The rounding respin takes a 10-bit increment by sum bit 7 (ten XOR2, ten AND2) and
+# an AO21 for the widened overflow, so the group beside the clamp holds that set with
+# a few more on top of the grid's units.
+set setting(spare_focus) {
+  clamp {module kpn_app_clamp cells {xor2 12 and2 12 ao21 2 or2 2 inv 2}}
+}

@@ -22,3 +22,7 @@ set setting(pins) [list \
   south 0.42 0.52 [list clk rst_n scan_en] \
   south 0.54 0.96 [concat feat_valid feat_ready [bus feat_phase 2] [bus feat_column 10] [bus feat_preset 4] [bus feat_data 32] [bus scan_in 10] [bus scan_out 10]] \
 ]
+
+# Spare cells
+# No respin change lands in the tile, so its spares stand on the grid alone.
+set setting(spare_focus) {}

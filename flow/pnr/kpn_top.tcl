@@ -42,3 +42,10 @@ set setting(pins) [list \
   north 0.58 0.70 [concat [bus scan_in 8 40] [bus scan_out 8 40] [bus scan_in 6 48] [bus scan_out 6 48]] \
   north 0.70 0.97 [concat [tile_scan 1] [tile_scan 3]] \
 ]
+
+# Spare cells
+# The sticky kernel-wait bit takes a clk flop and about four gates, so the group beside
+# the status bits of the register file holds twice that on top of the grid's units.
+set setting(spare_focus) {
+  status {instances u_registers.status* cells {flop 2 and2 2 or2 2 nor2 2 inv 2 oa21 1}}
+}

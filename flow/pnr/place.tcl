@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 source $flow_dir/report.tcl
 stage_begin place
 
@@ -37,6 +38,12 @@ foreach blockage [[block] getBlockages] {
   }
 }
 
+# Insert the spare cells
+# Spare flops are scan flops already, so that stitching puts them on the chains of
+# their clock.
+progress "spare cells"
+insert_spares
+
 # Stitch the scan chains by location
 progress "scan chains"
 stitch_scan_chains $setting(chains)
@@ -65,6 +72,7 @@ estimate_parasitics -placement
 
 write_db $build_dir/place.odb
 write_def $build_dir/place.def
+write_spare_map $build_dir/spares.csv
 
 # Report timing, area and congestion
 progress "reports"

@@ -76,6 +76,27 @@ set plan(m7_band_margin) 5.0
 # Placement
 set plan(density_margin) 0.12
 
+# Spare cells
+# A group holds one scan flop and units of one gate of each kind that a respin may
+# need: the rounding increment takes XOR2 and AND2 with an AO21 for the widened
+# overflow, and the sticky status bit takes AND2, OR2, INV and NOR2 (or an INV and an
+# OA21). The groups stand on a grid whose pitch leaves a margin under the 30 um limit
+# for the spread of a group and for legalization, and which is made finer until a
+# group needs no more than the largest number of units. Cells grow after placement
+# by repair, the clock tree and hold buffers, so the spares are sized from 2.5% of
+# the cell area at insertion to keep 2% at the end.
+set plan(spare_distance) 30.0
+set plan(spare_margin) 5.0
+set plan(spare_share) 0.025
+set plan(spare_units_max) 2
+set plan(spare_row_width) 3.24
+set plan(spare_kinds) {
+  xor2 XOR2x2 xnor2 XNOR2x2 and2 AND2x2 nand2 NAND2x1 nor2 NOR2x1
+  or2 OR2x2 inv INVx1 ao21 AO21x1 oa21 OA21x2
+}
+set plan(spare_flop) SDFHx1
+set plan(spare_tie) TIELOx1
+
 # Scan
 # Chains of each level, as the interface numbers its scan ports
 set plan(chain_limit) 600
