@@ -79,6 +79,17 @@ standard cells without taps and macros.
      - not run
      - 1,116.9
      - :doc:`003-top-luma-tvalid`
+   * - place-spares-1
+     - all
+     - placement with spares
+     - gen -5.3, app +14.4, top -11.1
+     - -19.3 / 0 / -214.1
+     - not run
+     - 0
+     - not run
+     - spares 139.0 / 83.8 / 80.1
+     - :doc:`004-spare-cells`
+
 
 Testbench and mutants
 ---------------------

@@ -18,12 +18,12 @@ the middle and the M7 power straps outside the reserved bands.
 
 The RTL, the testbench and the flow through placement are complete at full
 size. Nothing is routed or signed off yet, and the RTL is not frozen. All
-figures below come from commit `1d3e31b` and the runs named in
+figures below come from commit `5fccd47` and the runs named in
 [runs/index.rst](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | placed WNS: kpn_gen -4.3 ps, kpn_app +14.1 ps, kpn_top -11.6 ps (ideal clocks, no tree) | place |
+| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | placed WNS / TNS: kpn_gen -5.3 / -19.3 ps, kpn_app +14.4 / 0 ps, kpn_top -11.1 / -214.1 ps (ideal clocks, no tree) | place |
 | Hold at FF | >= 0 | not run (no clock tree yet) | |
 | Throughput | 1 pixel per clock within a row (goal 800 a kilo-clock or more) | 1000 pixels a kilo-clock | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
@@ -34,7 +34,7 @@ figures below come from commit `1d3e31b` and the runs named in
 | Top aspect | about 2:1 | 471.31 x 221.40 um (2.13) | `make check-place-top` |
 | M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | `make check-place-top` |
 | Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | not run | |
-| Spare cells | 2% of cell area, 30 um | not built | |
+| Spare cells | 2% of cell area, 30 um | kpn_gen 2.56%, 12.8 um; kpn_app 2.53%, 14.4 um; kpn_top 7.16%, 23.6 um (placed) | `make check-spares` |
 | Sign-off | SIGNOFF PASS at every level | not run (bench, design and early checks pass) | |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
@@ -42,8 +42,8 @@ the period at synthesis, and gives up one pixel per clock (runs/001).
 
 ## Open items
 
-- Clock trees, routing, GDS, spare cells, IR drop and the full sign-off
-  runs of every level.
+- Clock trees, routing, GDS, IR drop and the full sign-off runs of every
+  level.
 - The metal-only respin and its XOR.
 - The throughput run at 20 multipliers: the testbench may not override the
   parameter.
@@ -61,7 +61,7 @@ the project's sign-off command `signoff`, which judges every level.
 | `make test` | the test command of CI: sign-off's lock, design, bench and mutant checks of every level, placement of `kpn_gen` with its floorplan and scan check, and `signoff run --early` on every level |
 | `make synth` | synthesis of every level |
 | `make place` | floorplan, power grid, scan and placement of every level |
-| `make check-xprop`, `check-scan`, `check-slvt` | the project's own checks |
+| `make check-xprop`, `check-scan`, `check-slvt`, `check-spares` | the project's own checks |
 
 `build/` holds every generated file. Stages rebuild when the content of
 their inputs changes.
