@@ -27,9 +27,9 @@ figures below come from commit `5fccd47` and the runs named in
 | Hold at FF | >= 0 | not run (no clock tree yet) | |
 | Throughput | 1 pixel per clock within a row (goal 800 a kilo-clock or more) | 1000 pixels a kilo-clock | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
-| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | 182,000 placed: tile 38,569, application 20,754, top 7,060 | place |
-| SLVT share | at most 28% a level | kpn_gen 11.7%, kpn_app 3.6%, kpn_top 2.7% | `make check-slvt` |
-| Partition utilization | 52% +/- 2 routed | placed 47.7% and 49.3%, predicted routed 51.9% and 52.0% | place |
+| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | 188,700 placed with spares: tile 39,856, application 21,526, top 7,760 (synthesized 36,557, 20,214 and 6,084) | place |
+| SLVT share | at most 28% a level | kpn_gen 11.3%, kpn_app 3.4%, kpn_top 2.3% | `make check-slvt` |
+| Partition utilization | 52% +/- 2 routed | placed 48.7% and 50.0%, predicted routed 51.9% and 52.0% | place |
 | Channels | at most 12 um | 10.8 um | `make check-place-top` |
 | Top aspect | about 2:1 | 471.31 x 221.40 um (2.13) | `make check-place-top` |
 | M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | `make check-place-top` |
@@ -58,7 +58,7 @@ the project's sign-off command `signoff`, which judges every level.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: sign-off's lock, design, bench and mutant checks of every level, placement of `kpn_gen` with its floorplan and scan check, and `signoff run --early` on every level |
+| `make test` | the test command of CI: sign-off's lock, design, bench and mutant checks of every level, placement of `kpn_gen` with its floorplan and scan check, and `signoff run --early` on every level (about 15 minutes on 15 cores) |
 | `make synth` | synthesis of every level |
 | `make place` | floorplan, power grid, scan and placement of every level |
 | `make check-xprop`, `check-scan`, `check-slvt`, `check-spares` | the project's own checks |
