@@ -47,7 +47,11 @@ the period at synthesis, and gives up one pixel per clock (runs/001).
 - The metal-only respin and its XOR.
 - The throughput run at 20 multipliers: the testbench may not override the
   parameter.
-- Two surviving mutants (listed in [runs/index.rst](runs/index.rst)).
+- Seven surviving mutants over the three levels, within the bars, of which
+  three are not analysed yet ([runs/index.rst](runs/index.rst)).
+- The design is about 50% over the specification's estimate of 126,000
+  placed cells, mostly in the generator tile's projection and softmax
+  (runs/001). Every level is within its locked cell bar.
 
 ## Using the repository
 
