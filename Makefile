@@ -3,6 +3,7 @@
 include flow/common.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/route.mk
 include checks.mk
 
 .DEFAULT_GOAL := all

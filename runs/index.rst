@@ -89,6 +89,36 @@ standard cells without taps and macros.
      - not run
      - spares 139.0 / 83.8 / 80.1
      - :doc:`004-spare-cells`
+   * - cts-gen-1
+     - kpn_gen
+     - clock tree
+     - +3.7
+     - 0
+     - +1.0
+     - not run
+     - not run
+     - not recorded
+     - :doc:`005-first-clock-trees`
+   * - cts-app-1
+     - kpn_app
+     - clock tree
+     - -38.5
+     - -1,398.7
+     - -2.8
+     - not run
+     - not run
+     - not recorded
+     - :doc:`005-first-clock-trees`
+   * - route-app-1
+     - kpn_app
+     - detailed route, stopped
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1,429 at 70%
+     - not recorded
+     - :doc:`005-first-clock-trees`
 
 
 Testbench and mutants

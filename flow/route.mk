@@ -1,0 +1,77 @@
+# Clock tree, routing, layout and views of the partitions
+
+ROUTE_DIR := flow/route
+ROUTE_COMMON := $(PNR_COMMON) $(ROUTE_DIR)/common.tcl
+ROUTE_LEVELS := kpn_gen kpn_app
+
+# Threads of detailed routing, when one route runs alone
+ROUTE_THREADS ?= $(NUM_THREADS)
+
+# Cell layouts and the flavours that the netlists use
+CELL_GDS := $(foreach vt,$(READ_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_suffix,$(vt))_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+level_lefs = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1))
+
+# $(call route_stage,LEVEL,STAGE,INPUT,FILES): one openroad session for a stage
+define route_stage
+$$(eval $$(call content_key,$(BUILD)/$(1)/$(2).key,$(3) $(ROUTE_COMMON) $(PNR_LEVEL_FILES_$(1)) $(ROUTE_DIR)/$(2).tcl $(4),$(PNR_SETTINGS)))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
+	@echo "$(2): $(1), log in $(BUILD)/$(1)/$(2).log"
+	@$(call PNR_ENV,$(1)) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/$(2).tcl \
+	  >$(BUILD)/$(1)/$(2).log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/$(1)/$(2).log | tail -5; exit 1; }
+	@grep -h "^== $(2) runtime" $(BUILD)/$(1)/$(2).log
+endef
+
+# Stages of a partition
+define route_rules
+$(call route_stage,$(1),cts,$(BUILD)/$(1)/place.odb,$(call pnr_sdc,$(1)))
+$(call route_stage,$(1),route,$(BUILD)/$(1)/cts.odb,$(call pnr_sdc,$(1)))
+$(call route_stage,$(1),final,$(BUILD)/$(1)/route.odb,$(call pnr_sdc,$(1)))
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+	@test -f $$@
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(ROUTE_DIR)/stream.py
+	@echo "gds: $(1), log in $(BUILD)/$(1)/gds.log"
+	@klayout -zz -r $(ROUTE_DIR)/stream.py -rd lyt=$(KLAYOUT_TECH) -rd def=$(BUILD)/$(1)/final.def \
+	  -rd lefs="$(call level_lefs,$(1))" -rd cells="$(CELL_GDS)" -rd top=$(1) -rd out=$$@ -rd empty='fakeram.*' \
+	  >$(BUILD)/$(1)/gds.log 2>&1 || { tail -5 $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def $(PNR_DIR)/image.py
+	@echo "image: $(1) final"
+	@klayout -zz -r $(PNR_DIR)/image.py -rd def=$(BUILD)/$(1)/final.def -rd png=$$@ -rd lefs="$(call level_lefs,$(1))"
+
+.PHONY: cts-$(1:kpn_%=%) route-$(1:kpn_%=%) final-$(1:kpn_%=%) signoff-$(1:kpn_%=%)
+cts-$(1:kpn_%=%): $(BUILD)/$(1)/cts.odb
+route-$(1:kpn_%=%): $(BUILD)/$(1)/route.odb
+final-$(1:kpn_%=%): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.png
+
+# Full sign-off of the routed partition, both modes
+signoff-$(1:kpn_%=%): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v
+	@echo "signoff: $(1), log in $(BUILD)/$(1)/signoff.log"
+	@$(SIGNOFF) run signoff/$(1).toml -j $(NUM_THREADS) --out $(BUILD)/$(1)/signoff >$(BUILD)/$(1)/signoff.log 2>&1 || \
+	  { tail -1 $(BUILD)/$(1)/signoff.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/signoff.log
+endef
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
+
+# Views of a partition for the top
+# Once a partition is routed, its views come from final.odb, each corner in a session
+# of its own, and replace those of the placed database. VIEW_SOURCE_LEVEL=place keeps
+# the placed ones; VIEW_SOURCE_LEVEL=final asks for routing first.
+define routed_view_rules
+VIEW_SOURCE_$(1) ?= $$(if $$(wildcard $(BUILD)/$(1)/final.odb),final,place)
+ifeq ($$(VIEW_SOURCE_$(1)),final)
+$(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(ROUTE_DIR)/abstract.tcl
+	@mkdir -p $$(@D)
+	@echo "abstract: $(1) $$* from the routed database, log in $(BUILD)/$(1)/abstract_$$*.log"
+	@$(call PNR_ENV,$(1)) CORNER=$$* $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/abstract.tcl \
+	  >$(BUILD)/$(1)/abstract_$$*.log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/$(1)/abstract_$$*.log | tail -5; exit 1; }
+endif
+endef
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call routed_view_rules,$(level))))
+
+.PHONY: route final
+route: route-gen route-app
+final: final-gen final-app

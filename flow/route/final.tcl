@@ -1,0 +1,31 @@
+# Final database, netlist and timing
+
+source [file dirname [info script]]/common.tcl
+stage_begin final
+
+read_db $build_dir/route.odb
+read_corners $route_corners
+read_tree_constraints
+
+# Write the layout and the netlist
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches. The netlist leaves out fill and taps, which have no logic.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $route(physical_cells) $build_dir/final.v
+
+# Time on extracted wires
+progress "extraction"
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_stage $build_dir/final.rpt
+
+# Add the routing figures
+set out [open $build_dir/final.rpt a]
+puts $out "router_violations [route_violations $build_dir/route.drc.rpt]"
+set die [[block] getDieArea]
+set core [[block] getCoreArea]
+puts $out [format "die_um %.3f x %.3f" [um [$die dx]] [um [$die dy]]]
+puts $out [format "core_um %.3f x %.3f" [um [$core dx]] [um [$core dy]]]
+close $out
+stage_end

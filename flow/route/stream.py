@@ -1,0 +1,54 @@
+# GDS of a routed level
+# Run as: klayout -zz -r stream.py -rd lyt=FILE -rd def=FILE -rd lefs="FILES"
+#   -rd cells="GDS FILES" -rd top=NAME -rd out=FILE -rd empty=REGEX
+
+import re
+import sys
+
+import pya
+
+# Read the DEF with the platform's layer map
+# The LEF paths are given whole, because the technology file counts its own from
+# the folder of the DEF.
+technology = pya.Technology()
+technology.load(lyt)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(def, options)
+print(f"stream: read {def}")
+
+# Empty the cells that the DEF brought as LEF views, keeping the vias
+top_index = layout.cell(top).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+# Merge the cell layouts
+for name in cells.split():
+    layout.read(name)
+    print(f"stream: merged {name}")
+
+# Keep the top and what it places
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(top).copy_tree(layout.cell(top))
+
+# Check that every placed cell has a layout, memories aside
+allowed = re.compile(empty)
+errors = 0
+for cell in result.each_cell():
+    if cell.is_empty() and cell.name != top:
+        if allowed.match(cell.name):
+            print(f"stream: {cell.name} has no layout and stays a black box")
+        else:
+            print(f"stream: error: {cell.name} has no layout")
+            errors += 1
+    elif cell.name != top and cell.parent_cells() == 0:
+        print(f"stream: error: {cell.name} is placed nowhere")
+        errors += 1
+
+result.write(out)
+print(f"stream: wrote {out}")
+sys.exit(1 if errors else 0)
