@@ -17,14 +17,15 @@ the middle and the M7 power straps outside the reserved bands.
 ## Status
 
 The RTL, the testbench and the flow through placement are complete at full
-size. Nothing is routed or signed off yet, and the RTL is not frozen. All
-figures below come from commit `5fccd47` and the runs named in
+size, and the partitions have their first clock trees. Nothing is routed or
+signed off yet, and the RTL is not frozen. All
+figures below come from commit `67bd977` and the runs named in
 [runs/index.rst](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | placed WNS / TNS: kpn_gen -5.3 / -19.3 ps, kpn_app +14.4 / 0 ps, kpn_top -11.1 / -214.1 ps (ideal clocks, no tree) | place |
-| Hold at FF | >= 0 | not run (no clock tree yet) | |
+| Hold at FF | >= 0 | after the clock tree, estimated wires: kpn_gen +1.0 ps, kpn_app -2.8 ps; top not run | runs/005 |
 | Throughput | 1 pixel per clock within a row (goal 800 a kilo-clock or more) | 1000 pixels a kilo-clock | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
 | Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | 188,700 placed with spares: tile 39,856, application 21,526, top 7,760 (synthesized 36,557, 20,214 and 6,084) | place |
