@@ -34,13 +34,13 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(ROUTE_DIR)/stream.py
 	@echo "gds: $(1), log in $(BUILD)/$(1)/gds.log"
-	@klayout -zz -r $(ROUTE_DIR)/stream.py -rd lyt=$(KLAYOUT_TECH) -rd def=$(BUILD)/$(1)/final.def \
+	@klayout -zz -r $(ROUTE_DIR)/stream.py -rd lyt=$(KLAYOUT_TECH) -rd design=$(BUILD)/$(1)/final.def \
 	  -rd lefs="$(call level_lefs,$(1))" -rd cells="$(CELL_GDS)" -rd top=$(1) -rd out=$$@ -rd empty='fakeram.*' \
 	  >$(BUILD)/$(1)/gds.log 2>&1 || { tail -5 $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def $(PNR_DIR)/image.py
 	@echo "image: $(1) final"
-	@klayout -zz -r $(PNR_DIR)/image.py -rd def=$(BUILD)/$(1)/final.def -rd png=$$@ -rd lefs="$(call level_lefs,$(1))"
+	@klayout -zz -r $(PNR_DIR)/image.py -rd def_file=$(BUILD)/$(1)/final.def -rd png=$$@ -rd lefs="$(call level_lefs,$(1))"
 
 .PHONY: cts-$(1:kpn_%=%) route-$(1:kpn_%=%) final-$(1:kpn_%=%) signoff-$(1:kpn_%=%)
 cts-$(1:kpn_%=%): $(BUILD)/$(1)/cts.odb

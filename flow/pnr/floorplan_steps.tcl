@@ -28,7 +28,25 @@ proc place_level_macros {} {
       # Keep the macro on the site and row grid, inside the core.
       set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
       set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
-      $inst setLocation $x $y
+      # Step away from the edge by rows until the signal pins sit on M4 tracks;
+      # off the track grid the router finds no access to them (DRT-0255).
+      set step [expr {[string match north* [dict get $rule corner]] ? -$row : $row}]
+      set pitch [dbu 0.048]
+      set offset [dbu 0.012]
+      set probe ""
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set probe $iterm; break }
+      }
+      set aligned 0
+      for {set k 0} {$k < 16} {incr k} {
+        $inst setLocation $x $y
+        set box [$probe getBBox]
+        if {((([$box yMin] + [$box yMax]) / 2 - $offset) % $pitch) == 0} { set aligned 1; break }
+        set y [expr {$y + $step}]
+      }
+      if {!$aligned} {
+        error "[$inst getName]: no row within 16 of the corner puts its pins on M4 tracks"
+      }
       $inst setPlacementStatus FIRM
       puts "Macro [$inst getName] at ([um $x], [um $y]) [dict get $rule orient], pins [dict get $rule pins]"
     }

@@ -37,7 +37,7 @@ set route(setup_margin) 5
 set route(hold_margin) 8
 set route(iterations) 64
 set route(threads) [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $threads}]
-set route(fill) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route(fill) [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 set route(physical_cells) {TAPCELL* FILLER*}
 
 # Clock wires

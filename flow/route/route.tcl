@@ -53,9 +53,11 @@ set_thread_count $route(threads)
 detailed_route -output_drc $build_dir/route.drc.rpt -output_maze $build_dir/route.maze.log \
   -droute_end_iter $route(iterations) -verbose 1
 set_thread_count $threads
+write_db $build_dir/route.odb
 
 # Fill every row
-# Fill goes in after routing, as it has no signal pins, and the taps stay where they are.
+# Fill goes in after routing, as it has no signal pins, and the taps stay where they
+# are. Each threshold flavour needs fill of its own implant.
 progress "fill"
 filler_placement $route(fill)
 connect_supplies

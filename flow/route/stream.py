@@ -1,5 +1,5 @@
 # GDS of a routed level
-# Run as: klayout -zz -r stream.py -rd lyt=FILE -rd def=FILE -rd lefs="FILES"
+# Run as: klayout -zz -r stream.py -rd lyt=FILE -rd design=FILE -rd lefs="FILES"
 #   -rd cells="GDS FILES" -rd top=NAME -rd out=FILE -rd empty=REGEX
 
 import re
@@ -16,8 +16,8 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
-layout.read(def, options)
-print(f"stream: read {def}")
+layout.read(design, options)
+print(f"stream: read {design}")
 
 # Empty the cells that the DEF brought as LEF views, keeping the vias
 top_index = layout.cell(top).cell_index()
