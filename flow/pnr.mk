@@ -55,7 +55,9 @@ $(BUILD)/$(1)/abstract/$(1)_$(2).lib: $(BUILD)/$(1)/abstract_$(2).key
 	@$(call PNR_ENV,$(1)) CORNER=$(2) $(OPENROAD) -no_init -no_splash -exit $(PNR_DIR)/abstract.tcl \
 	  >$(BUILD)/$(1)/abstract_$(2).log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/$(1)/abstract_$(2).log | tail -5; exit 1; }
 endef
-$(foreach level,kpn_gen kpn_app,$(foreach corner,ss ff,$(eval $(call abstract_rules,$(level),$(corner)))))
+# Once a partition is routed, flow/route.mk makes its views from final.odb instead.
+$(foreach level,kpn_gen kpn_app,$(eval VIEW_SOURCE_$(level) ?= $(if $(wildcard $(BUILD)/$(level)/final.odb),final,place)))
+$(foreach level,kpn_gen kpn_app,$(if $(filter place,$(VIEW_SOURCE_$(level))),$(foreach corner,ss ff,$(eval $(call abstract_rules,$(level),$(corner))))))
 $(foreach level,kpn_gen kpn_app,$(eval $(BUILD)/$(level)/abstract/$(level).lef: $(BUILD)/$(level)/abstract/$(level)_ss.lib))
 
 # Layout pictures

@@ -43,8 +43,21 @@ output_ns = [0.0, 0.68]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Bits 1:0 of a bank's last-written column always equal the bank's index, so
+# the kernel fetch compares only the word address above them.
+[[allow]]
+what = "unread_input"
+names = ["krd_written_column[0]", "krd_written_column[1]", "krd_written_column[10]", "krd_written_column[11]", "krd_written_column[20]", "krd_written_column[21]", "krd_written_column[30]", "krd_written_column[31]"]
+reason = "bits 1:0 of each bank's written column equal the bank index, so the fetch compares only bits 9:2"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after placement; the RTL ties the scan outputs low"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "kpn_app_clamp"
+text = ["pixel <= overflow ? 10'd1023 : pre_clamp"]
+reason = "The clamp never acts in function mode. Kernels come only from the generator tiles, and their 25 unsigned weights sum to 256, so with luma at most 1023 the sum stays at or below 261,888, under 2^18, and sum bits 22 to 18 are always 0 (Kellyite-KPN specification, Filtering)."

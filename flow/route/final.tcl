@@ -7,6 +7,32 @@ read_db $build_dir/route.odb
 read_corners $route_corners
 read_tree_constraints
 
+# Connect the supplies of the spares
+# global_connect passes over dont_touch instances, so the spares lose their
+# supply pins unless the flag is lifted for it.
+set held {}
+foreach inst [[block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+connect_supplies
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set loose 0
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose > 0} {
+  error "$loose supply pins are on no net"
+}
+
 # Write the layout and the netlist
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches. The netlist leaves out fill and taps, which have no logic.
