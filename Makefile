@@ -16,7 +16,7 @@ EARLY_INPUT_kpn_app ?= $(BUILD)/kpn_app/synth.v
 EARLY_INPUT_kpn_top ?= $(BUILD)/kpn_top/synth.v
 
 # Checks of the bench that CI runs on every level
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # Sign-off runs of a level while working: sources and bench, and the
 # constraints and taps before routing

@@ -96,3 +96,14 @@ reason = "request and acknowledge levels of the four-phase register handshake"
 scheme = "qualified"
 from = ["u_apb.request_address*", "u_apb.request_data*", "u_apb.request_write*", "u_registers.response_data*", "u_registers.response_error*"]
 reason = "request and response words, held from before the request or acknowledge rises until the handshake returns to idle"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "kpn_app_clamp"
+text = ["pixel <= overflow ? 10'd1023 : pre_clamp"]
+reason = "The clamp never acts in function mode. Kernels come only from the generator tiles, and their 25 unsigned weights sum to 256, so with luma at most 1023 the sum stays at or below 261,888, under 2^18, and sum bits 22 to 18 are always 0 (Kellyite-KPN specification, Filtering)."
+
+[[coverage.exclude]]
+module = "kpn_top_reset"
+text = ["assign core_early_n = scan_mode ? rst_n : core_sync_n", "assign apb_n = scan_mode ? presetn : apb_sync_n"]
+reason = "scan_mode is 1 only in shift mode, where the reset pins bypass the synchronizers for the tester (Kellyite-KPN specification, Modes). The testbench runs in function mode with scan_mode at 0."

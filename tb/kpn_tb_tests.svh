@@ -13,6 +13,9 @@ task automatic test_workload();
     fail("workload: no row was measured");
   else
     $display("FIGURE pixels_per_kclock %0d", (measured_pixels * 1000 + measured_clocks / 2) / measured_clocks);
+  if (measured_clocks != measured_pixels)
+    fail($sformatf("workload: %0d pixels of the measured rows left over %0d clocks, not one per clock",
+                   measured_pixels, measured_clocks));
   $display("workload: luma waited %0d clocks, features %0d", luma_waits, feat_waits);
 endtask
 
@@ -38,11 +41,11 @@ endtask
 
 // Stripe geometry back to back
 task automatic test_geometry();
-  int widths [6] = '{957, 960, 100, 960, 8, 13};
-  int heights [6] = '{16, 16, 16, 16, 135, 1};
+  int widths [7] = '{957, 960, 100, 960, 8, 8, 13};
+  int heights [7] = '{16, 16, 16, 16, 135, 2160, 1};
   load_preset(3, random_preset(2));
   load_preset(4, random_preset(4));
-  for (int index = 0; index < 6; index++) begin
+  for (int index = 0; index < 7; index++) begin
     $display("geometry: frame W %0d, H %0d", widths[index], heights[index]);
     schedule(new_frame(widths[index], heights[index], 3 + index % 2, index));
   end
@@ -72,6 +75,57 @@ task automatic test_pauses();
   if (luma_waits < 500)
     fail("pauses: the luma source hardly waited, so the pauses did not reach the kernel check");
 endtask
+
+// Tie presets
+// Pair q of a level is taps i and i + 2^level with i = q * 2^(level+1), the two taps that
+// a pairwise maximum compares first at that level. Both take projection weight 1 from the
+// features set in the bits of q + 1, and every other tap has weight 0.
+function automatic int tie_pairs(int level);
+  return (TAPS - 1 - (1 << level)) / (2 << level) + 1;
+endfunction
+
+function automatic preset_t tie_preset(int level, int scale);
+  preset_t preset = '0;
+  logic [3:0] pattern;
+  int tap;
+  for (int q = 0; q < tie_pairs(level); q++) begin
+    pattern = 4'(q + 1);
+    for (int side = 0; side < 2; side++) begin
+      tap = q * (2 << level) + side * (1 << level);
+      for (int j = 0; j < 4; j++)
+        preset[256 * j + 8 * tap +: 8] = {7'd0, pattern[j]};
+    end
+  end
+  preset[768 + 232 +: 8] = 8'(scale);
+  return preset;
+endfunction
+
+// Make pair q the maximum
+// The tie lies at 64 n + 32 for n selected features. Bit 5 is set so that a compare that
+// loses a low bit picks the wrong tap.
+function automatic logic [31:0] tie_features(int q);
+  logic [3:0] pattern = 4'(q + 1);
+  logic [31:0] features;
+  int top = 0;
+  for (int j = 0; j < 4; j++) begin
+    features[8 * j +: 8] = pattern[j] ? 8'sd64 : -8'sd64;
+    if (pattern[j])
+      top = j;
+  end
+  features[8 * top +: 8] = 8'sd96;
+  return features;
+endfunction
+
+// Frame on a tie preset, cycling through its pairs, on luma of 0 and 1023
+function automatic kpn_frame tie_frame(int preset, int level);
+  kpn_frame frame = new(frame_counter, 48, 4, preset);
+  frame_counter++;
+  frame.fill(2);
+  foreach (frame.feat[index])
+    frame.feat[index] = tie_features(index % tie_pairs(level));
+  frame.predict(preset_contents(preset));
+  return frame;
+endfunction
 
 // Load all presets while streaming, then switch preset
 task automatic test_presets();
@@ -115,6 +169,14 @@ task automatic test_presets();
     frame = new_frame(480, 8, 15, 2);
     schedule(frame);
   end
+  wait_idle();
+
+  // the smallest tap must win every tie at the maximum
+  $display("presets: logits tied at the maximum, on pairs of taps 1, 2 and 4 apart");
+  for (int level = 0; level < 3; level++)
+    load_preset(1 + level, tie_preset(level, 32 + 96 * level));
+  for (int level = 0; level < 3; level++)
+    schedule(tie_frame(1 + level, level));
   wait_idle();
 endtask
 
