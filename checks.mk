@@ -136,3 +136,9 @@ check-spares-bad: $(SPARE_BAD_DIR)/place.odb
 .PHONY: checks checks-bad
 checks: check-xprop check-xprop-netlist check-scan check-slvt check-spares
 checks-bad: check-xprop-bad check-scan-bad check-slvt-bad check-spares-bad
+
+# The feed point generator must stop on a missing grid and on a partition that no
+# strap of one net crosses.
+.PHONY: check-feed-points-bad
+check-feed-points-bad: $(BUILD)/kpn_top/pdn.odb $(BUILD)/kpn_gen/final.odb $(BUILD)/kpn_app/final.odb
+	@$(CHECK_ENV) checks/feed_points_bad.sh $^ $(CHECKS)/feed_points

@@ -115,3 +115,13 @@ $(foreach level,$(LEVELS),$(eval $(call short_rules,$(level))))
 abstract-gen: $(foreach view,kpn_gen.lef kpn_gen_ss.lib kpn_gen_ff.lib,$(BUILD)/kpn_gen/abstract/$(view))
 abstract-app: $(foreach view,kpn_app.lef kpn_app_ss.lib kpn_app_ff.lib,$(BUILD)/kpn_app/abstract/$(view))
 place: place-gen place-app place-top
+
+# Feed points of the partitions
+# Each partition's supply is fed only where the top's M7 straps cross its M6 pins.
+# The sign-off configurations include the files, which are committed.
+FEED_POINTS := signoff/kpn_gen.power.toml signoff/kpn_app.power.toml
+.PHONY: feed-points
+feed-points: $(BUILD)/kpn_top/pdn.odb $(BUILD)/kpn_gen/final.odb $(BUILD)/kpn_app/final.odb
+	@echo "feed points: $(FEED_POINTS) from the top's grid and the routed partitions"
+	@$(OPENROAD) -python -exit $(PNR_DIR)/feed_points.py --top $(BUILD)/kpn_top/pdn.odb \
+	  --partition kpn_gen=$(BUILD)/kpn_gen/final.odb --partition kpn_app=$(BUILD)/kpn_app/final.odb --out signoff

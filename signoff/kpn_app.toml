@@ -1,5 +1,5 @@
 # Application partition
-include = "signoff/kpn_app.limits.toml"
+include = ["signoff/kpn_app.limits.toml", "signoff/kpn_app.power.toml"]
 design = "designs/kpn_app.json"
 
 [files]

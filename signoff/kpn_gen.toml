@@ -1,5 +1,5 @@
 # Generator tile
-include = "signoff/kpn_gen.limits.toml"
+include = ["signoff/kpn_gen.limits.toml", "signoff/kpn_gen.power.toml"]
 design = "designs/kpn_gen.json"
 
 [files]

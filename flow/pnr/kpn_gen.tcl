@@ -6,6 +6,13 @@ set setting(supply_pin_layer) M6
 set setting(die_height) $plan(tile_height)
 set setting(chains) [dict create clk [range 0 10]]
 
+# Grid
+# The top's M7 straps reach the tile only outside the reserved band, which leaves
+# 86 um of its width fed sideways along M6. Straps twice as dense and nearly twice
+# as wide as the plan's bring the static drop there from 1.68% to 0.75%.
+set plan(m6_width) 0.544
+set plan(m6_pitch) 2.16
+
 # Macros
 # The preset memory sits in the outer corner, away from the feature pins, with its pins
 # (all on its left edge) turned east toward the projection logic.
