@@ -5,6 +5,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include flow/route.mk
 include checks.mk
+include checks/timing.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all

@@ -1,0 +1,148 @@
+# Flat timing and clock-tree checks
+
+TIMING_DIR := $(BUILD)/checks-timing
+TIMING_THREADS ?= $(NUM_THREADS)
+TIMING_MODES := func shift
+FLAT_CORNERS := ss ff
+CLOCK_CORNERS := ss tt ff
+
+# Final netlists and parasitics of each level
+# A parasitics path may hold the word CORNER, which stands for SS, TT or FF, so
+# that sign-off's own extraction (OUT/parasitics/CORNER.spef) can be read.
+TIMING_NETLIST_kpn_gen ?= $(BUILD)/kpn_gen/final.v
+TIMING_NETLIST_kpn_app ?= $(BUILD)/kpn_app/final.v
+TIMING_NETLIST_kpn_top ?= $(BUILD)/kpn_top/final.v
+TIMING_SPEF_kpn_gen ?= $(BUILD)/kpn_gen/final.spef
+TIMING_SPEF_kpn_app ?= $(BUILD)/kpn_app/final.spef
+TIMING_SPEF_kpn_top ?= $(BUILD)/kpn_top/final.spef
+
+# For development only, TIMING_WITHOUT_TOP_PARASITICS=1 lets the top go unannotated.
+TIMING_WITHOUT_TOP_PARASITICS ?=
+
+upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+timing_spef = $(subst CORNER,$(call upper_corner,$(2)),$(TIMING_SPEF_$(1)))
+
+# Views of a corner, with the flops and clock gates from mended copies
+timing_view = $(if $(findstring _SEQ_,$(1)),$(TIMING_DIR)/liberty/$(notdir $(1)),$(1))
+timing_libs = $(foreach lib,$(call kit_libs,$(call upper_corner,$(1)),$(READ_VT)),$(call timing_view,$(lib))) \
+  $(foreach level,$(LEVELS),$(call macro_libs,$(level)))
+timing_seq_libs = $(filter $(TIMING_DIR)/liberty/%,$(call timing_libs,$(1)))
+
+# Mend the clock gates' falling arc
+# The kit conditions it on the gate being open, and OpenSTA then disables the
+# rising arc, which has no condition, wherever scan_en holds the gate open. In
+# shift mode every register behind a clock gate would lose its clock. Without
+# the condition both arcs stay, and the arc of a closed gate still has its own.
+ICG_OPEN_ARC := /timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}
+$(TIMING_DIR)/liberty/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@sed '$(ICG_OPEN_ARC)' $< >$@.$$$$ && \
+	  test "$$(grep -c clock_gating_integrated_cell $<)" = "$$(($$(wc -l <$<) - $$(wc -l <$@.$$$$)))" && \
+	  mv $@.$$$$ $@ || { echo "clock: FAIL the clock gates of $< were not mended"; rm -f $@.$$$$; exit 1; }
+
+# Block instances of the top and their levels
+FLAT_BLOCKS := u_gen0:kpn_gen u_gen1:kpn_gen u_gen2:kpn_gen u_gen3:kpn_gen u_app:kpn_app
+block_instance = $(word 1,$(subst :, ,$(1)))
+block_level = $(word 2,$(subst :, ,$(1)))
+
+# $(call flat_env,MODE,CORNER): the settings of a flat session
+flat_env = LIBERTY="$(call timing_libs,$(2))" \
+  NETLISTS="$(TIMING_NETLIST_kpn_top) $(TIMING_NETLIST_kpn_gen) $(TIMING_NETLIST_kpn_app)" \
+  SPEF_TOP="$(call timing_spef,kpn_top,$(2))" \
+  SPEF_BLOCKS="$(foreach block,$(FLAT_BLOCKS),$(call block_instance,$(block)) $(call timing_spef,$(call block_level,$(block)),$(2)))" \
+  SPEF_OPTIONAL="$(if $(TIMING_WITHOUT_TOP_PARASITICS),kpn_top)" \
+  BLOCK_MACROS="$(MACROS_kpn_gen) $(MACROS_kpn_app)" TOP=kpn_top MODE=$(1) CORNER=$(2) \
+  SDC=$(call sdc_of,kpn_top,$(1))
+
+# $(call level_env,LEVEL,MODE,CORNER): the settings of one level alone
+level_env = LIBERTY="$(call timing_libs,$(3))" NETLISTS="$(TIMING_NETLIST_$(1))" \
+  SPEF_TOP="$(call timing_spef,$(1),$(3))" SPEF_BLOCKS= SPEF_OPTIONAL= \
+  LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(call sdc_of,$(1),$(2))
+
+# $(call clock_env,LEVEL,MODE,CORNER): the top is read flat, with its blocks
+clock_env = $(if $(filter kpn_top,$(1)),$(call flat_env,$(2),$(3)) LEVEL=kpn_top,$(call level_env,$(1),$(2),$(3)))
+
+TIMING_STA = $(STA) -no_splash -threads $(TIMING_THREADS) -exit
+TIMING_MAKE := $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
+
+# Flat sessions, one for each mode and corner
+define flat_rules
+.PHONY: check-flat-$(1)-$(2)
+check-flat-$(1)-$(2): $(call timing_seq_libs,$(2))
+	@mkdir -p $(TIMING_DIR)/flat
+	@echo "flat: kpn_top $(1) $(2), log in $(TIMING_DIR)/flat/$(1)_$(2).log"
+	@$(call flat_env,$(1),$(2)) REPORT=$(TIMING_DIR)/flat/$(1)_$(2).paths \
+	  ANNOTATION_REPORT=$(TIMING_DIR)/flat/$(1)_$(2).annotation \
+	  $(TIMING_STA) checks/flat_timing.tcl 2>&1 | tee $(TIMING_DIR)/flat/$(1)_$(2).log | grep "^flat:"
+endef
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
+
+# Clock-tree sessions, one for each level, mode and corner
+define clock_rules
+.PHONY: check-clock-$(1:kpn_%=%)-$(2)-$(3)
+check-clock-$(1:kpn_%=%)-$(2)-$(3): $(call timing_seq_libs,$(3))
+	@mkdir -p $(TIMING_DIR)/clock
+	@echo "clock: $(1) $(2) $(3), log in $(TIMING_DIR)/clock/$(1)_$(2)_$(3).log"
+	@$(call clock_env,$(1),$(2),$(3)) $(TIMING_STA) checks/clock_tree.tcl 2>&1 | \
+	  tee $(TIMING_DIR)/clock/$(1)_$(2)_$(3).log | grep "^clock:"
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+  $(eval $(call clock_rules,$(level),$(mode),$(corner))))))
+
+# Every session runs, and the target fails if one of them does
+FLAT_SESSIONS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-$(mode)-$(corner)))
+clock_sessions = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CLOCK_CORNERS),check-clock-$(1:kpn_%=%)-$(mode)-$(corner)))
+
+.PHONY: check-flat check-clock check-clock-gen check-clock-app check-clock-top
+check-flat:
+	@status=0; for session in $(FLAT_SESSIONS); do $(TIMING_MAKE) $$session || status=1; done; exit $$status
+
+check-clock-gen check-clock-app check-clock-top: check-clock-%:
+	@status=0; for session in $(call clock_sessions,kpn_$*); do $(TIMING_MAKE) $$session || status=1; done; \
+	  exit $$status
+
+check-clock:
+	@status=0; for level in gen app top; do $(TIMING_MAKE) check-clock-$$level || status=1; done; exit $$status
+
+# Netlist of the placed top, to develop the flat check before the top is routed
+# The placed database is read as it stands and never made from here, because
+# the flow's own runs own it.
+TIMING_PLACED_TOP := $(TIMING_DIR)/placed/kpn_top.v
+.PHONY: check-flat-placed
+check-flat-placed:
+	@test -f $(BUILD)/kpn_top/place.odb || { echo "flat: FAIL no placed top $(BUILD)/kpn_top/place.odb"; exit 1; }
+	@mkdir -p $(dir $(TIMING_PLACED_TOP))
+	@echo "read_db $(BUILD)/kpn_top/place.odb; write_verilog -remove_cells {TAPCELL* FILLER*} $(TIMING_PLACED_TOP)" | \
+	  $(OPENROAD) -no_init -no_splash >/dev/null
+	@$(TIMING_MAKE) check-flat-func-ss TIMING_NETLIST_kpn_top=$(TIMING_PLACED_TOP) TIMING_WITHOUT_TOP_PARASITICS=1
+
+# A generator copy with the parasitics of one internal net removed must fail.
+FLAT_BAD_EDIT := tests/cases/checks_timing_spef/drop_net.awk
+FLAT_BAD_SPEF := $(TIMING_DIR)/bad/kpn_gen.spef
+.PHONY: check-flat-bad
+check-flat-bad:
+	@mkdir -p $(dir $(FLAT_BAD_SPEF))
+	@echo "flat: u_gen2 with $(FLAT_BAD_EDIT) applied to its parasitics, which must fail"
+	@awk -f $(FLAT_BAD_EDIT) $(call timing_spef,kpn_gen,ss) >$(FLAT_BAD_SPEF)
+	@if $(TIMING_MAKE) check-flat-func-ss TIMING_DIR=$(TIMING_DIR)/bad \
+	  FLAT_BLOCKS="$(subst u_gen2:kpn_gen,u_gen2:bad,$(FLAT_BLOCKS))" TIMING_SPEF_bad=$(FLAT_BAD_SPEF); then \
+	  echo "flat: the bad case passed"; exit 1; fi
+	@grep -q "^flat: FAIL parasitics: 1 unannotated drivers in u_gen2" $(TIMING_DIR)/bad/flat/func_ss.log || \
+	  { echo "flat: the bad case failed without the missing net in u_gen2"; exit 1; }
+	@echo "flat: failed as it must"
+
+# The application under a clock-path slew limit of 20 ps must fail.
+CLOCK_BAD_SDC := tests/cases/checks_timing_slew/kpn_app.func.sdc
+.PHONY: check-clock-bad
+check-clock-bad: $(call timing_seq_libs,tt)
+	@mkdir -p $(TIMING_DIR)/bad/clock
+	@echo "clock: kpn_app func tt with $(CLOCK_BAD_SDC), which must fail"
+	@if $(call level_env,kpn_app,func,tt) SDC=$(CLOCK_BAD_SDC) $(TIMING_STA) checks/clock_tree.tcl 2>&1 | \
+	  tee $(TIMING_DIR)/bad/clock/kpn_app.log | grep "^clock:"; then echo "clock: the bad case passed"; exit 1; fi
+	@grep -q "^clock: FAIL kpn_app tt func clk clock-path slew .* over the limit of 20 ps" $(TIMING_DIR)/bad/clock/kpn_app.log || \
+	  { echo "clock: the bad case failed without a slew over 20 ps"; exit 1; }
+	@echo "clock: failed as it must"
+
+.PHONY: check-timing check-timing-bad
+check-timing: check-flat check-clock
+check-timing-bad: check-flat-bad check-clock-bad
