@@ -27,7 +27,8 @@ endef
 define route_rules
 $(call route_stage,$(1),cts,$(BUILD)/$(1)/place.odb,$(call pnr_sdc,$(1)))
 $(call route_stage,$(1),route,$(BUILD)/$(1)/cts.odb,$(call pnr_sdc,$(1)))
-$(call route_stage,$(1),final,$(BUILD)/$(1)/route.odb,$(call pnr_sdc,$(1)))
+$(call route_stage,$(1),eco,$(BUILD)/$(1)/route.odb,$(call pnr_sdc,$(1)))
+$(call route_stage,$(1),final,$(BUILD)/$(1)/eco.odb,$(call pnr_sdc,$(1)))
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 	@test -f $$@
@@ -57,13 +58,13 @@ endef
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 
 # Views of a partition for the top
-# Once a partition is routed, its views come from final.odb, each corner in a session
-# of its own, and replace those of the placed database. VIEW_SOURCE_LEVEL=place keeps
+# Once a partition is routed, its views come from final.odb, each corner (ss, tt, ff)
+# in a session of its own, and replace those of the placed database. VIEW_SOURCE_LEVEL=place keeps
 # the placed ones; VIEW_SOURCE_LEVEL=final asks for routing first.
 define routed_view_rules
 VIEW_SOURCE_$(1) ?= $$(if $$(wildcard $(BUILD)/$(1)/final.odb),final,place)
 ifeq ($$(VIEW_SOURCE_$(1)),final)
-$(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(ROUTE_DIR)/abstract.tcl
+$(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_tt.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(ROUTE_DIR)/abstract.tcl
 	@mkdir -p $$(@D)
 	@echo "abstract: $(1) $$* from the routed database, log in $(BUILD)/$(1)/abstract_$$*.log"
 	@$(call PNR_ENV,$(1)) CORNER=$$* $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/abstract.tcl \

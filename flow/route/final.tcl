@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 stage_begin final
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 read_corners $route_corners
 read_tree_constraints
 
@@ -44,6 +44,18 @@ write_verilog -remove_cells $route(physical_cells) $build_dir/final.v
 progress "extraction"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+
+# Read the parasitics back for every corner
+# Extraction alone does not reach the timer. The constraints are read again in
+# between, since the port budgets take their reference register from the
+# extracted clock arrivals.
+foreach corner $route_corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
+read_tree_constraints
+foreach corner $route_corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
 report_stage $build_dir/final.rpt
 
 # Add the routing figures
