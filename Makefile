@@ -6,6 +6,7 @@ include flow/pnr.mk
 include flow/route.mk
 include checks.mk
 include checks/timing.mk
+include flow/top.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all

@@ -1,5 +1,5 @@
 # Top
-include = "signoff/kpn_top.limits.toml"
+include = ["signoff/kpn_top.limits.toml", "signoff/kpn_top.power.toml"]
 design = "designs/kpn_top.json"
 patience = 2
 

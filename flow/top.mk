@@ -1,0 +1,70 @@
+# Clock tree, routing and layout of the top
+
+TOP := kpn_top
+TOP_DIR := $(BUILD)/$(TOP)
+
+# Partition views of every corner, and their layouts
+top_block_views := $(foreach block,$(PNR_BLOCKS_$(TOP)),$(BUILD)/$(block)/abstract/$(block).lef \
+  $(foreach corner,ss tt ff,$(BUILD)/$(block)/abstract/$(block)_$(corner).lib))
+top_block_gds := $(foreach block,$(PNR_BLOCKS_$(TOP)),$(BUILD)/$(block)/final.gds)
+top_lefs := $(call level_lefs,$(TOP)) $(foreach block,$(PNR_BLOCKS_$(TOP)),$(abspath $(BUILD)/$(block)/abstract/$(block).lef))
+
+# $(call top_stage,STAGE,INPUT,FILES): one openroad session for a stage of the top
+define top_stage
+$$(eval $$(call content_key,$(TOP_DIR)/$(1).key,$(2) $(ROUTE_COMMON) $(PNR_LEVEL_FILES_$(TOP)) $(ROUTE_DIR)/top_$(1).tcl $(3),$(PNR_SETTINGS)))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key
+	@echo "$(1): $(TOP), log in $(TOP_DIR)/$(1).log"
+	@$(call PNR_ENV,$(TOP)) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/top_$(1).tcl \
+	  >$(TOP_DIR)/$(1).log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/$(1).log | tail -5; exit 1; }
+	@grep -h "^== $(1) runtime" $(TOP_DIR)/$(1).log
+endef
+
+# Stages
+# The tree and the routing reuse the partitions' procedures and scripts, which the
+# keys therefore name too.
+$(eval $(call top_stage,cts,$(TOP_DIR)/place.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/cts.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,route,$(TOP_DIR)/cts.odb $(top_block_views),$(ROUTE_DIR)/route.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,eco,$(TOP_DIR)/route.odb $(top_block_views),$(ROUTE_DIR)/eco.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,final,$(TOP_DIR)/eco.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/final.tcl $(call pnr_sdc,$(TOP))))
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+	@test -f $@
+
+# Layout with the partitions merged
+# The memories stay black boxes, at the top and inside the partitions.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(top_block_gds) $(ROUTE_DIR)/stream.py
+	@echo "gds: $(TOP), log in $(TOP_DIR)/gds.log"
+	@klayout -zz -r $(ROUTE_DIR)/stream.py -rd lyt=$(KLAYOUT_TECH) -rd design=$(TOP_DIR)/final.def \
+	  -rd lefs="$(top_lefs)" -rd cells="$(CELL_GDS)" -rd blocks="$(top_block_gds)" -rd top=$(TOP) -rd out=$@ \
+	  -rd empty='fakeram.*' >$(TOP_DIR)/gds.log 2>&1 || { tail -5 $(TOP_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep "^stream: merged block" $(TOP_DIR)/gds.log
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def $(PNR_DIR)/image.py
+	@echo "image: $(TOP) final"
+	@klayout -zz -r $(PNR_DIR)/image.py -rd def_file=$(TOP_DIR)/final.def -rd png=$@ -rd lefs="$(top_lefs)"
+
+# Feed points of the supply for the drop analysis
+TOP_SOURCES := signoff/$(TOP).power.toml
+$(TOP_SOURCES): $(TOP_DIR)/final.odb $(ROUTE_DIR)/top_sources.tcl
+	@echo "sources: $@ from $<"
+	@$(call PNR_ENV,$(TOP)) SOURCES_FILE=$@ $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/top_sources.tcl \
+	  >$(TOP_DIR)/sources.log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/sources.log | tail -5; exit 1; }
+	@grep "^Feed points" $(TOP_DIR)/sources.log
+
+.PHONY: cts-top route-top eco-top final-top sources-top signoff-top
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/route.odb
+eco-top: $(TOP_DIR)/eco.odb
+final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.png
+sources-top: $(TOP_SOURCES)
+
+# Sign-off of the routed top, without the bench and the decks
+# A configuration with [files] in another build tree can be named in TOP_SIGNOFF_CONFIG.
+TOP_SIGNOFF_CHECKS ?= placement,macros,grid,routing,slack,clocks,electrical
+TOP_SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+signoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_SOURCES)
+	@echo "signoff: $(TOP) --only $(TOP_SIGNOFF_CHECKS), log in $(TOP_DIR)/signoff.log"
+	@$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --only $(TOP_SIGNOFF_CHECKS) -j $(NUM_THREADS) --out $(TOP_DIR)/signoff \
+	  >$(TOP_DIR)/signoff.log 2>&1 || { tail -1 $(TOP_DIR)/signoff.log; exit 1; }
+	@tail -1 $(TOP_DIR)/signoff.log
