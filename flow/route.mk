@@ -49,9 +49,10 @@ route-$(1:kpn_%=%): $(BUILD)/$(1)/route.odb
 final-$(1:kpn_%=%): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.png
 
 # Full sign-off of the routed partition, both modes
+# SIGNOFF_FLAGS=--record renews the partition's row of runs/signoff.csv.
 signoff-$(1:kpn_%=%): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v
 	@echo "signoff: $(1), log in $(BUILD)/$(1)/signoff.log"
-	@$(SIGNOFF) run signoff/$(1).toml -j $(NUM_THREADS) --out $(BUILD)/$(1)/signoff >$(BUILD)/$(1)/signoff.log 2>&1 || \
+	@$(SIGNOFF) run signoff/$(1).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/$(1)/signoff >$(BUILD)/$(1)/signoff.log 2>&1 || \
 	  { tail -1 $(BUILD)/$(1)/signoff.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/signoff.log
 endef

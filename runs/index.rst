@@ -120,14 +120,36 @@ standard cells without taps and macros.
      - not recorded
      - :doc:`005-first-clock-trees`
 
+   * - route-app-2
+     - kpn_app
+     - routed, ECO, sign-off
+     - +6.0
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 3,712.3
+     - :doc:`006-partition-signoff`
 
 Testbench and mutants
 ---------------------
 
 All 12 runs of the top-level testbench pass on the RTL (``make bench``).
-The workload reads ``FIGURE pixels_per_kclock 1000``, and every pixel of
-every run leaves 9 clocks after its completing beat. The mutant draws of
-every level pass their bars (commit 7fc0797). Survivors:
+The workload reads ``FIGURE pixels_per_kclock 1000`` and fails unless the
+measured rows leave one pixel per clock. Every pixel of every run leaves 9
+clocks after its completing beat. Coverage of lines and branches is 100%
+at every level, with two exclusions whose reasons stand in the sign-off
+configurations (the output clamp, which the kernel arithmetic cannot reach,
+and the ``scan_mode`` bypasses of the reset synchronizers). The default
+mutant draws pass their bars at every level (CI at commit 4992a8f): kpn_gen
+28/30 and 20/20, kpn_app 29/30 and 18/20, kpn_top 29/30 and 19/20. The
+geometry, presets and workload runs were sharpened against survivors of a
+second draw (``--seed 2``), where kpn_gen went from 27/30 to 29/30 and
+kpn_app from 28/30 to 29/30.
+
+A survivor was called equivalent only where its outputs were compared with
+the unmutated design's on every clock of all 12 runs ("same port trace").
+Survivors of the default draw:
 
 .. list-table::
    :header-rows: 1
@@ -135,29 +157,38 @@ every level pass their bars (commit 7fc0797). Survivors:
 
    * - Level
      - Mutant
-     - Why no test catches it yet
+     - Why no test catches it
    * - kpn_top
-     - lost reset on the projection's word-valid flag
-     - not analysed yet
+     - lost reset on tile 3's projection word-valid flag
+     - equivalent for a reset of two clocks or more: in reset the flag
+       clears through its data input within about 48 clocks of the 40 ns
+       minimum reset; same port trace
    * - kpn_top
      - bank 3's write flag inverted where the written tag is updated
-     - by reasoning, the tag moves only while a kernel waits for its slot,
-       and the application reads that kernel three clocks after the tag
-       moves, when the write has happened
+     - the column reports a bank 3 kernel one clock after its write, and a
+       waiting next-row kernel under the old phase, so reads of bank 3 are
+       only delayed, never early; every pixel is correct and only TREADY
+       timing moves, which the specification does not fix
    * - kpn_gen
      - clock gate test enable inverted in one tile's preset request gate
-     - the gated register's input does not change while the gate is off
-       in any run, so a free-running clock looks the same
+     - equivalent at the top, which holds ``pw_address`` and ``pw_data``
+       between preset writes that are at least 8 clocks apart; same port
+       trace
    * - kpn_gen
      - residual bit 7 stuck at 0
-     - the residual never exceeds 28, so the bit is always 0 (equivalent)
+     - equivalent: the residual lies between 1 and 28
    * - kpn_app
      - clock of one kernel FIFO entry's gate inverted
-     - not analysed yet
+     - the entry loads the same data half a clock early, which the head
+       register can see only in a clock whose product is not valid; only
+       ``m_axis_filt_tdata`` differs, while TVALID is low
    * - kpn_app
      - geometry taken on every luma beat instead of the first
      - the top changes ``cfg_width`` and ``cfg_height`` only with a first
-       beat, so the registers see the same value
+       beat, and the compare values are first used W+3 beats later; same
+       port trace
    * - kpn_app
-     - one bit of the next word's column offset at frame start inverted
-     - not analysed yet
+     - line-memory quarter set to 1 at frame start
+     - every row goes one memory further round and the window orders the
+       memories by the same quarter, so every valid window is unchanged;
+       only TDATA differs, while TVALID is low
