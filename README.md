@@ -16,40 +16,48 @@ the middle and the M7 power straps outside the reserved bands.
 
 ## Status
 
-The RTL, the testbench and the flow through placement are complete at full
-size, and the partitions have their first clock trees. Nothing is routed or
-signed off yet, and the RTL is not frozen. All
-figures below come from commit `67bd977` and the runs named in
-[runs/index.rst](runs/index.rst).
+The RTL, the testbench and the flow to GDS of the partitions are complete
+at full size. `kpn_app` is routed and signed off (SIGNOFF PASS, runs/006).
+`kpn_gen` is being routed again with the wider M6 grid that its drop
+needs. The top's flow runs through its clock tree, but the tree falls
+apart after global routing and detailed routing finds no access to
+partition and bank pins that sit off the top's tracks, so the top has no
+routed database, GDS or sign-off run yet. The RTL is not frozen. Figures
+come from the runs named in [runs/index.rst](runs/index.rst); the
+application's from commit `4992a8f`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | placed WNS / TNS: kpn_gen -5.3 / -19.3 ps, kpn_app +14.4 / 0 ps, kpn_top -11.1 / -214.1 ps (ideal clocks, no tree) | place |
-| Hold at FF | >= 0 | after the clock tree, estimated wires: kpn_gen +1.0 ps, kpn_app -2.8 ps; top not run | runs/005 |
+| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | kpn_app +6.0 ps (sign-off); kpn_gen +3.7 ps after its clock tree; top not routed | runs/006, runs/005 |
+| Hold at FF | >= 0 | kpn_app +3.2 ps (sign-off); kpn_gen +1.0 ps after its clock tree | runs/006, runs/005 |
 | Throughput | 1 pixel per clock within a row (goal 800 a kilo-clock or more) | 1000 pixels a kilo-clock | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
-| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | 188,700 placed with spares: tile 39,856, application 21,526, top 7,760 (synthesized 36,557, 20,214 and 6,084) | place |
-| SLVT share | at most 28% a level | kpn_gen 11.3%, kpn_app 3.4%, kpn_top 2.3% | `make check-slvt` |
-| Partition utilization | 52% +/- 2 routed | placed 48.7% and 50.0%, predicted routed 51.9% and 52.0% | place |
+| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | about 188,700 placed with spares: tile 39,856, application 24,617 routed, top 7,760 | place, runs/006 |
+| SLVT share | at most 28% a level | kpn_gen 11.3%, kpn_app 3.4%, kpn_top 2.3% (placed) | `make check-slvt` |
+| Partition utilization | 52% +/- 2 routed | kpn_app 52.08% routed | runs/006 |
 | Channels | at most 12 um | 10.8 um | `make check-place-top` |
-| Top aspect | about 2:1 | 471.31 x 221.40 um (2.13) | `make check-place-top` |
+| Top aspect | about 2:1 | 471.31 x 221.40 um (2.13), placed with the earlier application outline | `make check-place-top` |
 | M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | `make check-place-top` |
-| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | not run | |
+| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | kpn_app 0.52%; kpn_gen 1.68% on the plan's grid, 0.75% on a regridded copy; top not run | runs/006 |
+| Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | `make test` |
 | Spare cells | 2% of cell area, 30 um | kpn_gen 2.56%, 12.8 um; kpn_app 2.53%, 14.4 um; kpn_top 7.16%, 23.6 um (placed) | `make check-spares` |
-| Sign-off | SIGNOFF PASS at every level | not run (bench, design and early checks pass) | |
+| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen and kpn_top not run | runs/006 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
 the period at synthesis, and gives up one pixel per clock (runs/001).
 
 ## Open items
 
-- Clock trees, routing, GDS, IR drop and the full sign-off runs of every
-  level.
+- kpn_gen: route, ECO and sign-off with the wider M6 grid.
+- kpn_top: partition and bank pins on the top's tracks, a clock trunk that
+  keeps off the partitions, routing, GDS, IR and sign-off; then the flat
+  timing and clock checks (`make check-timing`) on the routed top.
+- RTL freeze.
 - The metal-only respin and its XOR.
 - The throughput run at 20 multipliers: the testbench may not override the
   parameter.
-- Seven surviving mutants over the three levels, within the bars, of which
-  three are not analysed yet ([runs/index.rst](runs/index.rst)).
+- Seven surviving mutants over the three levels, within the bars, each with
+  its reason in [runs/index.rst](runs/index.rst).
 - The design is about 50% over the specification's estimate of 126,000
   placed cells, mostly in the generator tile's projection and softmax
   (runs/001). Every level is within its locked cell bar.
@@ -63,10 +71,12 @@ the project's sign-off command `signoff`, which judges every level.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: sign-off's lock, design, bench and mutant checks of every level, placement of `kpn_gen` with its floorplan and scan check, and `signoff run --early` on every level (about 15 minutes on 15 cores) |
+| `make test` | the test command of CI: sign-off's lock, design, bench, coverage and mutant checks of every level, placement of `kpn_gen` with its floorplan and scan check, and `signoff run --early` on every level (about 25 minutes on 15 cores) |
 | `make synth` | synthesis of every level |
 | `make place` | floorplan, power grid, scan and placement of every level |
-| `make check-xprop`, `check-scan`, `check-slvt`, `check-spares` | the project's own checks |
+| `make final-gen`, `final-app`, `final-top` | a level to GDS |
+| `make signoff` | every level to GDS, sign-off of each and the project's own checks |
+| `make check-xprop`, `check-scan`, `check-slvt`, `check-spares`, `check-timing` | the project's own checks; each has a `-bad` case that must fail |
 
 `build/` holds every generated file. Stages rebuild when the content of
 their inputs changes.
