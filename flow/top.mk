@@ -21,10 +21,10 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key
 endef
 
 # Stages
-# The tree and the routing reuse the partitions' procedures and scripts, which the
-# keys therefore name too.
-$(eval $(call top_stage,cts,$(TOP_DIR)/place.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/cts.tcl $(call pnr_sdc,$(TOP))))
-$(eval $(call top_stage,route,$(TOP_DIR)/cts.odb $(top_block_views),$(ROUTE_DIR)/route.tcl $(call pnr_sdc,$(TOP))))
+# Routing, repair and the final stage reuse the partitions' scripts, which the keys
+# therefore name too.
+$(eval $(call top_stage,cts,$(TOP_DIR)/place.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,route,$(TOP_DIR)/cts.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/route.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,eco,$(TOP_DIR)/route.odb $(top_block_views),$(ROUTE_DIR)/eco.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,final,$(TOP_DIR)/eco.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/final.tcl $(call pnr_sdc,$(TOP))))
 

@@ -76,6 +76,100 @@ foreach inst $banks rule $rules {
   place_at $inst $x $y [dict get $rule orient]
 }
 
+# Put the macros' signal pins on the top's tracks
+# A partition's pins lie on its own tracks, which start from its own origin, and a
+# bank's M4 pins are 0.024 um off the M4 grid on the row grid. Off the top's tracks
+# the detailed router finds no access to them (DRT-0073, DRT-0206), so each macro is
+# moved by the least step, kept inside the core, that puts every signal pin on a
+# track of its layer in the pin's cross direction.
+proc track_grid {layer axis} {
+  set grid [[block] findTrackGrid $layer]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  return [list $origin $step]
+}
+
+proc pin_offsets {inst} {
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set bounds [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set axis y
+          set center [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+        } else {
+          set axis x
+          set center [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+        }
+        lassign [track_grid $layer $axis] origin step
+        dict set offsets $axis [$iterm getMTerm] [list [expr {($center - $origin) % $step}] $step [$layer getName]]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc snap_to_tracks {inst} {
+  set core [[block] getCoreArea]
+  set box [$inst getBBox]
+  set shift {x 0 y 0}
+  dict for {axis pins} [pin_offsets $inst] {
+    lassign [lindex [dict values $pins] 0] offset step
+    if {$offset == 0} {
+      continue
+    }
+    if {$axis eq "x"} {
+      set room_low [expr {[$box xMin] - [$core xMin]}]
+      set room_high [expr {[$core xMax] - [$box xMax]}]
+    } else {
+      set room_low [expr {[$box yMin] - [$core yMin]}]
+      set room_high [expr {[$core yMax] - [$box yMax]}]
+    }
+    set up [expr {$step - $offset}]
+    set down [expr {-$offset}]
+    if {($up <= -$down && $up <= $room_high) || -$down > $room_low} {
+      dict set shift $axis $up
+    } else {
+      dict set shift $axis $down
+    }
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + [dict get $shift x]}] [expr {$y + [dict get $shift y]}]
+  $inst setPlacementStatus FIRM
+
+  # Check every pin again
+  set off 0
+  dict for {axis pins} [pin_offsets $inst] {
+    dict for {mterm entry} $pins {
+      if {[lindex $entry 0] != 0} {
+        puts [format "Pin %s/%s on %s is %.3f um off the %s tracks" [$inst getName] [$mterm getName] \
+          [lindex $entry 2] [um [lindex $entry 0]] $axis]
+        incr off
+      }
+    }
+  }
+  if {$off > 0} {
+    error "[$inst getName] keeps $off signal pins off the top's tracks"
+  }
+  puts [format "Snapped %s by (%.3f, %.3f) um" [$inst getName] [um [dict get $shift x]] [um [dict get $shift y]]]
+}
+
+foreach inst [concat $tiles [macros_of kpn_app] $banks] {
+  snap_to_tracks $inst
+}
+
 # Reserve M7 over the tiles
 # A band stands over the middle of every tile, inset from its edges, and the bands
 # of the two columns of tiles together cover the share of the die width that the NPU

@@ -2,20 +2,6 @@
 
 source [file dirname [info script]]/common.tcl
 source $route_dir/top_common.tcl
-
-# Take the tree procedures of the partitions
-# cts.tcl builds its own stage when it is sourced, so only its procedures are read.
-set command ""
-foreach line [split [file_text $route_dir/cts.tcl] \n] {
-  append command $line \n
-  if {[info complete $command]} {
-    if {[regexp {^proc (trunk_to|hang_memory_clocks|apply_memory_step) } $command]} {
-      eval $command
-    }
-    set command ""
-  }
-}
-
 stage_begin cts
 
 read_db $build_dir/place.odb
@@ -25,49 +11,86 @@ set_clock_wire_rc
 restrict_cells
 estimate_parasitics -placement
 
-# Rename what hang_memory_clocks added
-# It names its cells and nets memory_clock*, so each group is renamed before the next.
-proc rename_hung {prefix} {
-  foreach inst [[block] getInsts] {
-    if {[regsub {^memory_clock} [$inst getName] $prefix name]} {
-      $inst rename $name
+# Trunk settings
+# The trunk is built by hand in the free area, because over a partition only M7 is
+# open to routing, vertical only and with reserved bands. A tree builder's trunk
+# took the straight line across the partitions, and its insertion delay rose from
+# 517 to 682 ps at the slow corner once routed. Delay buffers go in front of each
+# tap, clock gate and macro pin buffer, in steps searched at the balance corner. The
+# first step is a guess at one delay buffer at the fast corner.
+set trunk(step) 8.0
+set trunk(buffer) BUFx16f_ASAP7_75t_SL
+set trunk(tap) BUFx12f_ASAP7_75t_SL
+set trunk(pin_buffer) BUFx8_ASAP7_75t_SL
+set trunk(delay) BUFx2_ASAP7_75t_SL
+set trunk(delay_limit) 32
+set trunk(rounds) 5
+set trunk(corner) $tree(memory_corner)
+
+proc box_um {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc new_inst {master name x y} {
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
     }
   }
-  foreach net [[block] getNets] {
-    if {[regsub {^memory_clock} [$net getName] $prefix name]} {
-      $net rename $name
+  error "[$inst getName] has no output"
+}
+
+# Delay chain in front of a tap or a pin buffer
+proc set_chain {hanger count} {
+  global trunk
+  foreach inst [dict get $hanger chain] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        odb::dbNet_destroy $net
+      }
     }
+    odb::dbInst_destroy $inst
   }
+  set head [dict get $hanger head]
+  set name [dict get $hanger name]
+  lassign [$head getLocation] x y
+  set source [output_net [dict get $hanger node]]
+  set chain {}
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [new_inst $trunk(delay) clock_delay_${name}_$index [um $x] [um $y]]
+    [$inst findITerm A] connect $source
+    set source [new_clock_net clock_delay_${name}_$index]
+    [$inst findITerm Y] connect $source
+    lappend chain $inst
+  }
+  [$head findITerm [dict get $hanger input]] connect $source
+  dict set hanger chain $chain
+  return $hanger
 }
 
 # Take the bank and partition clock pins off the clock
-# The tree builder would put both on a macro tree, which clocked the partitions' pins
-# with their insertion delay but left about 140 ps of skew between the top's own
-# registers. Both are hung on the register tree below instead.
-set bank_clocks {}
-set partition_clocks {}
+# Both are hung on the trunk below, each by a buffer of its own beside the pin.
+set macro_pins {}
 foreach iterm [macro_clock_pins] {
-  set block [[[$iterm getInst] getMaster] getName]
-  if {$block in $setting(blocks)} {
-    dict lappend partition_clocks $block $iterm
-  } else {
-    lappend bank_clocks $iterm
-  }
+  lappend macro_pins $iterm
   $iterm disconnect
 }
-
-# Build the tree
-# The tree is built without regard to the macros as obstructions, which left 63 ps
-# between the top's registers at the slow corner on placement wires, against 136 ps
-# with them. Either tree crosses the partitions, over which only M7 is free, so the
-# routed tree comes out longer than this estimate.
-progress "clock tree"
-set clock_buffers [lmap size $tree(buffers) {expr {"BUFx${size}_ASAP7_75t_$tree(vt)"}}]
-repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-  -sink_clustering_enable -sink_clustering_size $tree(cluster_size) \
-  -sink_clustering_max_diameter $tree(cluster_diameter) -repair_clock_nets -dont_use_dummy_load \
-  -no_obstruction_aware
+estimate_parasitics -placement
 
 # Buffer the clock port
 set port_box [[[block] findBTerm clk] getBBox]
@@ -77,112 +100,312 @@ set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin
 insert_buffer -buffer_cell $tree(port_buffer) -net [[[[block] findBTerm clk] getNet] getName] \
   -location [list [um $port_x] [um $port_y]] -buffer_name clock_port_buffer -net_name clock_trunk
 set port_buffer [lindex [lmap iterm [[[[block] findBTerm clk] getNet] getITerms] {$iterm getInst}] 0]
-puts "Clock port buffer [$port_buffer getName]"
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Move the buffer to the port
+# insert_buffer left it 31 um inside the application, ignoring -location.
+$port_buffer setLocation $port_x $port_y
+puts [format "Clock port buffer %s at (%.3f, %.3f)" [$port_buffer getName] [um $port_x] [um $port_y]]
 
-# Lateness of the partitions' registers behind the top's, at the search corner, in ps
-# Each partition's pin is hung by the search below, timed, and taken off again.
-proc partition_lateness {partition_clocks port_buffer} {
-  global tree insertion
-  set corner $tree(memory_corner)
-  set worst -inf
-  dict for {block iterms} $partition_clocks {
-    hang_memory_clocks $iterms $insertion($block,$corner) $port_buffer
-    estimate_parasitics -placement
-    set mean [lindex [register_latency $corner] 0]
-    foreach iterm $iterms {
-      set late [expr {[pin_latency [[$iterm getInst] getName]/clk $corner] + $insertion($block,$corner) - $mean}]
-      set worst [expr {max($worst, $late)}]
-      $iterm disconnect
-    }
-    foreach inst [[block] getInsts] {
-      if {[string match memory_clock* [$inst getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    foreach net [[block] getNets] {
-      if {[string match memory_clock* [$net getName]]} {
-        odb::dbNet_destroy $net
-      }
-    }
-  }
-  estimate_parasitics -placement
-  return $worst
-}
-
-# Delay the register tree behind the partitions
-# A partition's pin is clocked no earlier than a buffer fed from the port buffer,
-# and the tiles' pins lie about 280 um from the port. Where that leaves a partition's
-# registers later than the top's, buffers go in between the port buffer and the root
-# of the register tree, one at a time, until the top's registers are as late.
-set tree(register_delay_buffer) BUFx2_ASAP7_75t_L
-set tree(register_delay_limit) 20
-set tree(partition_margin) 5
-progress "register tree delay"
-set lateness [partition_lateness $partition_clocks $port_buffer]
-puts [format "Partition registers %.1f ps behind the top's at %s" $lateness $tree(memory_corner)]
-set root_pins {}
-foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+# Collect the sinks of the port buffer
+set sinks {}
+foreach iterm [[output_net $port_buffer] getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend root_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend sinks $iterm
   }
 }
-set start [lindex [register_latency $tree(memory_corner)] 0]
-set added 0
-while {$lateness > 0 && $added < $tree(register_delay_limit) &&
-       [lindex [register_latency $tree(memory_corner)] 0] - $start < $lateness + $tree(partition_margin)} {
-  insert_buffer -buffer_cell $tree(register_delay_buffer) -load_pins $root_pins \
-    -buffer_name register_delay -net_name register_delay
-  estimate_parasitics -placement
-  incr added
-}
-puts [format "Register tree delayed by %.1f ps at %s with %d buffers" \
-  [expr {[lindex [register_latency $tree(memory_corner)] 0] - $start}] $tree(memory_corner) $added]
 
-# Hang each partition's clock pin early by its insertion delay
-# The search runs at the fast corner, where hold binds, so that the partition's
-# registers are clocked with the top's.
-dict for {block iterms} $partition_clocks {
-  progress "clock pins of $block"
-  hang_memory_clocks $iterms $insertion($block,$tree(memory_corner)) $port_buffer
-  rename_hung ${block}_clock
-  estimate_parasitics -placement
-}
-
-# Move each partition's pin buffer to its pin
-# hang_memory_clocks puts the buffer beside the macro's signal pins, which at a tile
-# is up to 90 um from its clock pin on the channel edge, and the tile pins then saw
-# 79 ps of slew at the typical corner. The long wires before the buffers are
-# repeated once the buffers stand at the pins.
-foreach inst [[block] getInsts] {
-  if {![regexp {^kpn_(gen|app)_clock_buffer} [$inst getName]]} {
-    continue
+# Find the free area
+# The lanes run between each bank column and the application, the channels between
+# the two tiles of a column, and the north strip above everything. The strip has a
+# node above each column of tiles too, for the scan and spare registers at its ends.
+set application ""
+set tiles {}
+set banks {}
+foreach inst [macros] {
+  switch [[$inst getMaster] getName] {
+    kpn_app { set application $inst }
+    kpn_gen { lappend tiles $inst }
+    default { lappend banks $inst }
   }
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[[$iterm getInst] getName] ne [$inst getName]} {
-      set pin $iterm
+}
+lassign [box_um $application] app_x0 app_y0 app_x1 app_y1
+set app_center [expr {($app_x0 + $app_x1) / 2}]
+set core_y0 [um [$core yMin]]
+set core_y1 [um [$core yMax]]
+set strip_y [expr {($app_y1 + $core_y1) / 2}]
+
+set trunk_nodes {}
+foreach side {west east} {
+  set lane_edge [expr {$side eq "west" ? -inf : inf}]
+  foreach bank $banks {
+    lassign [box_um $bank] x0 y0 x1 y1
+    if {$side eq "west" && $x1 < $app_center} {
+      set lane_edge [expr {max($lane_edge, $x1)}]
+    } elseif {$side eq "east" && $x0 > $app_center} {
+      set lane_edge [expr {min($lane_edge, $x0)}]
     }
   }
-  set box [$pin getBBox]
-  set macro [[$pin getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
-  if {[$box yMin] <= [$macro yMin]} {
-    set y [expr {[$macro yMin] - [dbu $plan(macro_halo_y)] - [[$inst getMaster] getHeight]}]
-  } else {
-    set y [expr {[$macro yMax] + [dbu $plan(macro_halo_y)]}]
+  set lane_x [expr {$side eq "west" ? ($lane_edge + $app_x0) / 2 : ($lane_edge + $app_x1) / 2}]
+  set channel_y0 -inf
+  set channel_y1 inf
+  set pin_x 0
+  foreach tile $tiles {
+    lassign [box_um $tile] x0 y0 x1 y1
+    if {($side eq "west") != ($x1 < $app_center)} {
+      continue
+    }
+    if {($y0 + $y1) / 2 < ($core_y0 + $core_y1) / 2} {
+      set channel_y0 [expr {max($channel_y0, $y1)}]
+    } else {
+      set channel_y1 [expr {min($channel_y1, $y0)}]
+    }
+    set box [[$tile findITerm clk] getBBox]
+    set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   }
-  $inst setLocation $x $y
-}
-repair_clock_nets
-estimate_parasitics -placement
+  set channel_y [expr {($channel_y0 + $channel_y1) / 2}]
+  puts [format "%s lane at x %.3f, channel at y %.3f (%.3f to %.3f), tile clock pins at x %.3f" \
+    $side $lane_x $channel_y $channel_y0 $channel_y1 $pin_x]
 
-# Hang the bank clock pins on the register tree, early
-progress "bank clock pins"
-hang_memory_clocks $bank_clocks $tree(memory_early) $port_buffer
-rename_hung bank_clock
+  # Trunk nodes: name, place and parent
+  lappend trunk_nodes \
+    [list ${side}_strip $pin_x $strip_y port] \
+    [list ${side}_lane $lane_x [expr {($strip_y + $channel_y) / 2}] port] \
+    [list ${side}_gap $lane_x $channel_y ${side}_lane] \
+    [list ${side}_channel [expr {($lane_x + $pin_x) / 2}] $channel_y ${side}_gap] \
+    [list ${side}_south $lane_x [expr {($core_y0 + $channel_y0) / 2}] ${side}_gap]
+}
+
+# Place the trunk
+set node(port) $port_buffer
+lassign [$port_buffer getLocation] x y
+set node_place(port) [list [um $x] [um $y]]
+foreach entry $trunk_nodes {
+  lassign $entry name x y parent
+  set inst [new_inst $trunk(buffer) clock_trunk_$name $x $y]
+  [$inst findITerm A] connect [output_net $node($parent)]
+  [$inst findITerm Y] connect [new_clock_net clock_trunk_$name]
+  set node($name) $inst
+  set node_place($name) [list $x $y]
+  puts [format "Trunk buffer %s at (%.3f, %.3f) from %s" [$inst getName] $x $y $parent]
+}
+
+proc nearest_node {x y} {
+  global node_place
+  set best ""
+  set distance inf
+  foreach name [array names node_place] {
+    lassign $node_place($name) node_x node_y
+    set each [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$each < $distance} {
+      set distance $each
+      set best $name
+    }
+  }
+  return $best
+}
+
+# Give each register the tap of its nearest trunk node
+# A clock gate is hung on its nearest node by itself, with its own delay buffers,
+# because the gated registers come one gate later than the tap's own.
+set hangers {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set name [nearest_node [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pins {}
+    foreach load [[output_net $inst] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend pins [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+    $iterm disconnect
+    lappend hangers [dict create name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] kind registers \
+      head $inst input [[$iterm getMTerm] getName] node $node($name) pins $pins chain {}]
+    puts [format "Clock gate %s: %d registers, from trunk node %s" [$inst getName] [llength $pins] $name]
+  } else {
+    dict lappend tap_sinks $name $iterm
+    dict lappend tap_registers $name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+
+# Put a tap at each node
+# The tap buffer stands beside its node and feeds the node's registers. Its input is
+# where the delay buffers go in.
+set tap_nets {}
+dict for {name iterms} $tap_sinks {
+  lassign $node_place($name) x y
+  set tap [new_inst $trunk(tap) clock_tap_$name [expr {$x + 1.0}] $y]
+  set net [new_clock_net clock_tap_$name]
+  [$tap findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tap_nets [$net getName]
+  lappend hangers [dict create name $name kind registers head $tap input A node $node($name) \
+    pins [dict get $tap_registers $name] chain {}]
+  puts [format "Tap %s: %d registers" [$tap getName] [llength $iterms]]
+}
+
+# Connect the taps and gates straight to their nodes
+set hangers [lmap hanger $hangers {set_chain $hanger 0}]
+
+# Build the trees below the taps
+# Only the tap and gate nets are named, so the trunk above them stays as placed. Any
+# other clock (pclk) keeps its own tree from its port. The names go in as one string,
+# which the tree builder splits at spaces, so that escaped brackets reach it intact.
+progress "clock tree"
+set gated_nets {}
+foreach inst [[block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [output_net $inst]
+  }
+}
+foreach clock [all_clocks] {
+  set port [[block] findBTerm [get_name $clock]]
+  if {[get_name $clock] ne "clk" && $port ne "NULL"} {
+    lappend tap_nets [[$port getNet] getName]
+  }
+}
+set clock_buffers [lmap size $tree(buffers) {expr {"BUFx${size}_ASAP7_75t_$tree(vt)"}}]
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_enable -sink_clustering_size $tree(cluster_size) \
+  -sink_clustering_max_diameter $tree(cluster_diameter) -dont_use_dummy_load \
+  -clk_nets [join [concat $tap_nets [lmap net $gated_nets {$net getName}]]]
+set_propagated_clock [all_clocks]
+
+# Hang each macro clock pin on its nearest trunk node
+# The buffer stands beside the pin, outside the halo, in the area that the pin faces.
+foreach iterm $macro_pins {
+  set macro [$iterm getInst]
+  set block [[$macro getMaster] getName]
+  set box [$iterm getBBox]
+  set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lassign [box_um $macro] x0 y0 x1 y1
+  set side [lindex [lsort -real -index 1 [list [list west [expr {$pin_x - $x0}]] [list east [expr {$x1 - $pin_x}]] \
+    [list south [expr {$pin_y - $y0}]] [list north [expr {$y1 - $pin_y}]]]] 0 0]
+  set x $pin_x
+  set y $pin_y
+  switch $side {
+    west { set x [expr {$x0 - $plan(macro_halo_x) - 1.0}] }
+    east { set x [expr {$x1 + $plan(macro_halo_x)}] }
+    south { set y [expr {$y0 - $plan(macro_halo_y) - $plan(row_height)}] }
+    north { set y [expr {$y1 + $plan(macro_halo_y)}] }
+  }
+  set name [string map {. _} [$macro getName]]
+  set parent [nearest_node $x $y]
+  set buffer [new_inst $trunk(pin_buffer) clock_pin_$name $x $y]
+  set net [new_clock_net clock_pin_$name]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  if {$block in $setting(blocks)} {
+    set kind partition
+  } else {
+    set kind bank
+  }
+  lappend hangers [dict create name $name kind $kind head $buffer input A node $node($parent) block $block \
+    pins [list "[$macro getName]/clk"] chain {}]
+  puts [format "Clock pin %s/clk (%s side) from trunk node %s" [$macro getName] $side $parent]
+}
 connect_supplies
 estimate_parasitics -placement
+
+# Arrival that a tap or pin buffer is balanced by, at a corner, in ps
+# A tap counts the mean of its registers, a partition its pin and its insertion
+# delay, and a bank its pin and the lead it must keep.
+proc hanger_arrival {hanger arrivals corner} {
+  global insertion tree
+  switch [dict get $hanger kind] {
+    registers {
+      set values {}
+      foreach pin [dict get $hanger pins] {
+        if {[dict exists $arrivals $pin $corner]} {
+          lappend values [dict get $arrivals $pin $corner]
+        }
+      }
+      return [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
+    }
+    partition {
+      set pin [lindex [dict get $hanger pins] 0]
+      return [expr {[pin_latency $pin $corner] + $insertion([dict get $hanger block],$corner)}]
+    }
+    bank {
+      return [expr {[pin_latency [lindex [dict get $hanger pins] 0] $corner] + $tree(memory_early)}]
+    }
+  }
+}
+
+# Register pins are matched by name without escapes, which the database keeps in
+# bus indices and the timer does not.
+proc hanger_arrivals {hangers corner} {
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+    dict set arrivals [string map {\\ {}} [get_full_name $pin]] $corners
+  }
+  return [lmap hanger $hangers {hanger_arrival $hanger $arrivals $corner}]
+}
+
+# Balance the taps and the macro pins
+# All stand without delay first, and the latest sets the target. Each is then given
+# the number of delay buffers that its own step puts closest to the target, with
+# the step measured again in each round.
+progress "trunk balance"
+set hangers [lmap hanger $hangers {set_chain $hanger 0}]
+set corner $trunk(corner)
+set arrivals [hanger_arrivals $hangers $corner]
+set target [tcl::mathfunc::max {*}$arrivals]
+set updated {}
+foreach hanger $hangers arrival $arrivals {
+  dict set hanger bare $arrival
+  dict set hanger step $trunk(step)
+  dict set hanger count 0
+  dict set hanger best [list [expr {$arrival - $target}] 0]
+  lappend updated $hanger
+}
+set hangers $updated
+puts [format "Trunk target %.1f ps at %s" $target $corner]
+for {set round 0} {$round < $trunk(rounds)} {incr round} {
+  set updated {}
+  foreach hanger $hangers {
+    set miss [lindex [dict get $hanger best] 0]
+    set count [expr {[lindex [dict get $hanger best] 1] + round(-$miss / [dict get $hanger step])}]
+    set count [expr {max(0, min($trunk(delay_limit), $count))}]
+    dict set hanger count $count
+    lappend updated [set_chain $hanger $count]
+  }
+  set hangers $updated
+  set arrivals [hanger_arrivals $hangers $corner]
+  set updated {}
+  foreach hanger $hangers arrival $arrivals {
+    set count [dict get $hanger count]
+    if {$count > 0} {
+      dict set hanger step [expr {max(3.0, ($arrival - [dict get $hanger bare]) / $count)}]
+    }
+    if {abs($arrival - $target) < abs([lindex [dict get $hanger best] 0])} {
+      dict set hanger best [list [expr {$arrival - $target}] $count]
+    }
+    lappend updated $hanger
+  }
+  set hangers $updated
+  set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $target)}}]]
+  puts [format "Balance round %d: worst miss %.1f ps" $round $worst]
+}
+
+# Keep the best count of each
+set updated {}
+foreach hanger $hangers {
+  lappend updated [set_chain $hanger [lindex [dict get $hanger best] 1]]
+}
+set hangers $updated
+set arrivals [hanger_arrivals $hangers $corner]
+foreach hanger $hangers arrival $arrivals {
+  puts [format "Hung %s (%s) with %d delay buffers: %.1f ps against %.1f at %s" [dict get $hanger name] \
+    [dict get $hanger kind] [llength [dict get $hanger chain]] $arrival $target $corner]
+}
+connect_supplies
 
 # Constrain again with the tree built
 read_tree_constraints

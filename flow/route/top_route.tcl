@@ -1,6 +1,67 @@
 # Routing of the top
 
-# The partitions' routing stage serves as it is. The top's settings give M7 as the
-# top layer, and the M7 bands over the tiles are obstructions in the database, which
-# both routers keep clear of signal wires.
-source [file dirname [info script]]/route.tcl
+# The partitions' routing stage serves but for its repair on global-route wires. At
+# the top, setup repair on those wires had not finished its first iteration after
+# 12 minutes, so the repair is left to the threshold swaps of the ECO stage. The top's
+# settings give M7 as the top layer, and the M7 bands over the tiles are obstructions
+# in the database, which both routers keep clear of signal wires.
+source [file dirname [info script]]/common.tcl
+
+# Take the input-buffer pull from the partitions' stage
+set command ""
+foreach line [split [file_text $route_dir/route.tcl] \n] {
+  append command $line \n
+  if {[info complete $command]} {
+    if {[regexp {^proc pull_input_buffers } $command]} {
+      eval $command
+    }
+    set command ""
+  }
+}
+
+stage_begin route
+
+read_db $build_dir/cts.odb
+read_corners $route_corners
+read_tree_constraints
+restrict_cells
+
+puts "Moved [pull_input_buffers 10] input buffers to their ports"
+detailed_placement
+check_placement -verbose
+
+# Routing layers and reserves
+set_routing_layers -signal M2-$setting(max_layer) -clock M4-$setting(max_layer)
+foreach {layer adjustment} $route(adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+progress "global route"
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage $build_dir/route_global.rpt
+source $route_dir/top_common.tcl
+report_partition_arrival $build_dir/route_global_partitions.rpt
+
+# Route in detail
+progress "detailed route"
+set_thread_count $route(threads)
+detailed_route -output_drc $build_dir/route.drc.rpt -output_maze $build_dir/route.maze.log \
+  -droute_end_iter $route(iterations) -verbose 1
+set_thread_count $threads
+write_db $build_dir/route.odb
+
+# Fill every row
+progress "fill"
+filler_placement $route(fill)
+connect_supplies
+check_placement -verbose
+
+write_db $build_dir/route.odb
+progress "reports"
+set out [open $build_dir/route.rpt w]
+puts $out "router_violations [route_violations $build_dir/route.drc.rpt]"
+close $out
+report_design_area
+stage_end
