@@ -12,3 +12,16 @@ kpn_app,setup_slack_ns,0.005978
 kpn_app,synth_cells,20245
 kpn_app,timed_endpoints,16528
 kpn_app,wire_length_um,122364
+kpn_gen,bench_pixels_per_kclock,1000
+kpn_gen,cell_area_um2,5847.38
+kpn_gen,core_area_um2,14739.6
+kpn_gen,die_area_um2,15284.5
+kpn_gen,excepted_endpoints,0
+kpn_gen,exceptions,2
+kpn_gen,hold_slack_ns,-0.005818
+kpn_gen,period_ns,0.8417
+kpn_gen,power_mw,26.8284
+kpn_gen,setup_slack_ns,0.005627
+kpn_gen,synth_cells,36557
+kpn_gen,timed_endpoints,21196
+kpn_gen,wire_length_um,187942
