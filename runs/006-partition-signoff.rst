@@ -4,12 +4,17 @@ Routed partitions and their sign-off runs
 Both partitions now run from the netlist to GDS in make (``make final-app``,
 ``make final-gen``): clock tree, routing with fill, an ECO stage on the
 routed database, the final database with its parasitics, GDS and views.
-The application was signed off at commit 4992a8f with the routes that the
-commits up to 0764bd7 produce (``make final-app NUM_THREADS=4
-ROUTE_THREADS=5``).
+Both partitions were built by the scripts of commit 4992a8f (``make
+final-L NUM_THREADS=4 ROUTE_THREADS=5``); the application was signed off at
+commit a9e22b1 and the tile at commit 6544189. Between these commits the
+partitions' sources and configurations did not change; the GDS script
+gained an optional merge of blocks, which a partition does not use.
 
 .. image:: ../doc/images/kpn_app_final.png
    :width: 160
+
+.. image:: ../doc/images/kpn_gen_final.png
+   :width: 480
 
 What changed on the way
 -----------------------
@@ -41,46 +46,90 @@ the runs below:
      - extraction alone does not reach the timer
      - parasitics read back per corner, constraints read in between
 
-The final figures of the application, from its own report and from
-sign-off:
+The final figures, from the flow's own report and from sign-off:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Flow
-     - Sign-off
+     - kpn_app flow
+     - kpn_app sign-off
+     - kpn_gen flow
+     - kpn_gen sign-off
+   * - Die (um)
+     - 64.37 x 205.20
+     - 64.37 x 205.20
+     - 157.25 x 97.20
+     - 157.25 x 97.20
    * - Setup WNS at SS
      - +9.4 ps
      - +6.0 ps
+     - +5.6 ps
+     - +5.6 ps
    * - Hold WNS at FF
      - +3.9 ps
      - +3.2 ps
+     - -5.8 ps (12 endpoints)
+     - -5.8 ps (12 endpoints)
    * - Insertion at SS / TT / FF
      - 202.8 / 161.5 / 140.9 ps
-     - 202.8 ps (latency), 33.3 ps skew
-   * - Memories ahead of the registers at TT
-     - 50.3 to 72.1 ps
-     -
+     - 202.8 ps latency, 33.3 ps skew
+     - 234.1 / 180.9 / 153.6 ps
+     - 234.1 ps latency, 42.0 ps skew
    * - Utilization
      - 52.08%
      - 52.08%
+     - 50.54%
+     - 50.54%
+   * - Placed cells
+     - 24,617
+     - 24,617
+     - 42,166
+     - 42,166
    * - Hold buffers, threshold swaps
      - 2,671, 65
+     -
+     - 1,980, 25
      -
    * - Router violations
      - 0
      - routing and DRC pass
+     - 0
+     - routing and DRC pass
    * - Power, static drop
      -
-     - 33.4 mW (21.4 mW in the memories), 0.52% (3.6 mV)
+     - 33.4 mW, 0.52% (3.6 mV)
+     -
+     - 26.8 mW, 0.76%
 
-The drop is measured with the partition fed only at the 282 points a net
-where the top's M7 straps cross its M6 pins (``signoff/kpn_app.power.toml``).
+Each drop is measured with the partition fed only where the top's M7
+straps cross its M6 pins (282 points a net on the application, 380 on the
+tile, from ``make feed-points``). On the plan's M6 grid (0.288 um every
+4.32 um) the tile dropped 1.68% this way against its 1.0% share, since 86 um
+of its width under the reserved band is fed sideways along M6, and 0.27% when
+fed over every pin. Its M6 is now 0.544 um every 2.16 um. The application's
+feed points were taken on the placed top before the application grew by
+0.43 um; the generator now stops on that outline until the top is placed
+again.
 
-Sign-off verdict::
+Sign-off verdicts::
 
   SIGNOFF PASS kpn_app: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF FAIL kpn_gen (not signed off): 25 passed; failed: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The tile's two failures stand in ``signoff/pending``:
+
+* slack: hold misses by up to 5.8 ps at FF on 12 scan paths, each a flop's
+  output wired straight to a neighbour's scan input, where the capturing
+  flop's clock comes 39 ps later. The threshold ECO cannot slow a launching
+  flop whose other paths bind setup; a hold buffer on each scan input needs
+  a routed ECO, which is not part of the flow yet. The same misses count in
+  shift mode.
+* rtl: 208 of 5,014 registers' next states are not shown equal to the RTL.
+  47 RTL registers (projection logits, the softmax's held taps) and 119 of
+  the netlist (projection accumulators) find no partner. The final netlist
+  is proved equal to the synthesized one (equiv passes), so the question is
+  between the RTL and synthesis; it is not analysed yet.
 
 The die grew from 63.94 to 64.37 um in width, since the floorplan sizes the
 core from the synthesized cell area for 52% and the kernel FIFO change

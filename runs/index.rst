@@ -130,6 +130,26 @@ standard cells without taps and macros.
      - 0
      - 3,712.3
      - :doc:`006-partition-signoff`
+   * - route-gen-2
+     - kpn_gen
+     - routed, ECO, sign-off
+     - +5.6
+     - 0
+     - -5.8
+     - 0
+     - 0
+     - 5,847.4
+     - :doc:`006-partition-signoff`
+   * - route-top-1
+     - kpn_top
+     - routed, trial views
+     - -355.6
+     - not recorded
+     - -52.4
+     - 0
+     - 0
+     - not recorded
+     - :doc:`007-top-trial-route`
 
 Testbench and mutants
 ---------------------
