@@ -126,10 +126,14 @@ The tile's two failures stand in ``signoff/pending``:
   a routed ECO, which is not part of the flow yet. The same misses count in
   shift mode.
 * rtl: 208 of 5,014 registers' next states are not shown equal to the RTL.
-  47 RTL registers (projection logits, the softmax's held taps) and 119 of
-  the netlist (projection accumulators) find no partner. The final netlist
-  is proved equal to the synthesized one (equiv passes), so the question is
-  between the RTL and synthesis; it is not analysed yet.
+  Synthesis names the 450 bits of the projection's accumulator array
+  (25 words of 18 bits) as ``accumulator[0][0]`` to ``[287]`` and
+  ``accumulator[1][0]`` to ``[161]``, so 119 of them find no RTL partner.
+  Whether that explains every unproved point, including 17 bits of
+  ``projection.product[1]`` shown to differ, is not known yet. 47 RTL
+  registers (softmax exponents and held taps, one tile's logits) are
+  unpaired too and are not analysed yet. The final netlist is proved equal
+  to the synthesized one (equiv), and the bench passes on it (gatesim).
 
 The die grew from 63.94 to 64.37 um in width, since the floorplan sizes the
 core from the synthesized cell area for 52% and the kernel FIFO change
