@@ -148,3 +148,35 @@ threshold flavours where setup or hold misses by the margin of 5 ps,
 without moving a wire. On the application it took hold at FF from +0.3 to
 +3.9 ps (under the 5 ps margin before) for 65 swaps, and setup at SS from
 +10.3 to +9.4 ps.
+
+Clock check
+-----------
+
+``make check-clock-gen check-clock-app`` on the final netlists and
+parasitics passed in all 12 sessions (two levels, two modes, three
+corners). The constraints set no clock-path slew limit and the
+specification no bar for insertion or skew, so these are figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Insertion mean SS / TT / FF
+     - Skew SS / TT / FF
+     - Memories ahead of the mean, FF to SS
+     - Worst clock-path slew
+   * - kpn_gen
+     - 234.1 / 180.9 / 153.6 ps
+     - 42.0 / 35.2 / 32.2 ps
+     - 70.5 to 93.7 ps
+     - 81.0 ps at SS
+   * - kpn_app
+     - 202.8 / 161.5 / 140.9 ps
+     - 33.3 / 28.0 / 28.8 ps
+     - 46.2 to 85.6 ps
+     - 84.8 ps at SS
+
+The specification asks for the memories about 60 ps early; the tile's
+preset memory is up to 34 ps earlier than that at SS, and sign-off finds
+no hold miss at its inputs.
+
