@@ -124,7 +124,11 @@ The tile's two failures stand in ``signoff/pending``:
   flop's clock comes 39 ps later. The threshold ECO cannot slow a launching
   flop whose other paths bind setup; a hold buffer on each scan input needs
   a routed ECO, which is not part of the flow yet. The same misses count in
-  shift mode.
+  shift mode. A trial of one, outside the flow, put a BUFx2 before each of
+  the 23 scan inputs within 3 ps of a miss, routed globally in incremental
+  mode with the touched nets' wires removed, and kept every other wire; the
+  detailed router's first pass left 178 violations, at about 20 minutes a
+  pass on 3 threads, and the trial was stopped at its one-hour limit.
 * rtl: 208 of 5,014 registers' next states are not shown equal to the RTL.
   Synthesis names the 450 bits of the projection's accumulator array
   (25 words of 18 bits) as ``accumulator[0][0]`` to ``[287]`` and
