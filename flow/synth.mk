@@ -15,10 +15,17 @@ ABC_MAPPING_kpn_app := default
 ABC_MAPPING_kpn_top := default
 ABC_DELAY_PS := 600
 
+# Levels whose register arrays and tables are mapped to flops before synth's
+# memory passes, so that every flop keeps its RTL name
+MAP_MEMORIES_EARLY_kpn_gen := 1
+MAP_MEMORIES_EARLY_kpn_app := 0
+MAP_MEMORIES_EARLY_kpn_top := 0
+
 # $(call synth_rules,LEVEL)
 define synth_rules
 SYNTH_FILES_$(1) := $$(call design_files,$(1))
 SYNTH_SETTINGS_$(1) := VT_FLAVOURS="$(VT_FLAVOURS)" ABC_MAPPING=$(ABC_MAPPING_$(1)) ABC_DELAY_PS=$(ABC_DELAY_PS) \
+  MAP_MEMORIES_EARLY=$(MAP_MEMORIES_EARLY_$(1)) \
   BLACKBOXES="$(BLACKBOXES_$(1))" KEEP_MODULES="$(KEEP_MODULES_$(1))" \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" FLOW_HOME=$(FLOW_HOME)
 

@@ -41,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after placement; the RTL ties the scan outputs low"
+
+# Registers that synthesis drops
+[[retimed]]
+registers = ["softmax.held_tap*", "softmax.held_pair_tap*", "softmax.normalize_lane*.lane.reciprocal*"]
+reason = "synthesis removes the bits whose next state is a constant one: the upper bits of the tap numbers that a compare group cannot change, and the reciprocal's leading bit; what they feed is compared over random runs"

@@ -56,6 +56,17 @@ foreach module $::env(KEEP_MODULES) {
 yosys proc
 flatten
 opt_clean
+
+# Map register arrays and case tables to flops and logic at once where the
+# level asks for it. Left to synth, the memory passes merge words (the tile's
+# 25 accumulators became two words of 288 and 162 bits) and pull a table's
+# address register behind the table, so the flops no longer carry their RTL
+# names and the RTL comparison cannot pair them.
+if {$::env(MAP_MEMORIES_EARLY)} {
+  memory_collect
+  memory_map
+}
+
 select -set port_flops o:* {%ci*:+[Q]} {t:$*dff*} %i
 setattr -set keep 1 @port_flops
 
