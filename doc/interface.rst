@@ -155,9 +155,12 @@ never stalled. The filtered pixel of a completing beat is presented 9 clocks
 after the edge that accepted that beat.
 
 ``s_axis_feat_tready`` is low while the core is in reset and while the
-feature input buffer is full. The buffer holds two beats and drains into the
-tile that serves the beat's column, in order. It fills when that tile has
-not taken its previous pixel or its kernel is still waiting for a slot.
+feature input buffer is full. The buffer holds two beats and drains them in
+order towards the tile that serves the beat's column, which has room for two
+beats beside it. The room that a pixel used is free again one clock after
+the edge at which the tile took it. The buffer fills when that tile holds two
+pixels that it has not taken, for example while its kernel is still waiting
+for a slot.
 
 The source must present luma without waiting for feature acceptance, and the
 other way round. After ``rst_n`` it must restart both streams at the first

@@ -57,6 +57,9 @@ module kpn_top (
   logic                pw_valid;
   logic [8:0]          pw_address;
   logic [31:0]         pw_data;
+  logic [3:0]          tile_pw_valid;
+  logic [3:0][8:0]     tile_pw_address;
+  logic [3:0][31:0]    tile_pw_data;
 
   // Luma
   logic                luma_valid;
@@ -208,6 +211,22 @@ module kpn_top (
     .framing_error (feat_framing_error)
   );
 
+  // Copy the preset write beside each tile. One register set cannot drive
+  // the four corners within a clock.
+  for (genvar t = 0; t < 4; t++) begin : preset_copy
+    kpn_top_preset_copy u_copy (
+      .clk           (clk),
+      .rst_n         (core_n),
+      .scan_en       (scan_en),
+      .write_valid   (pw_valid),
+      .write_address (pw_address),
+      .write_data    (pw_data),
+      .pw_valid      (tile_pw_valid[t]),
+      .pw_address    (tile_pw_address[t]),
+      .pw_data       (tile_pw_data[t])
+    );
+  end
+
   kpn_gen u_gen0 (
     .clk         (clk),
     .rst_n       (partition_n),
@@ -217,9 +236,9 @@ module kpn_top (
     .feat_phase  (feat_phase[0]),
     .feat_column (feat_column[0]),
     .feat_preset (feat_preset[0]),
-    .pw_valid    (pw_valid),
-    .pw_address  (pw_address),
-    .pw_data     (pw_data),
+    .pw_valid    (tile_pw_valid[0]),
+    .pw_address  (tile_pw_address[0]),
+    .pw_data     (tile_pw_data[0]),
     .kern_valid  (kern_valid[0]),
     .kern_ready  (kern_ready[0]),
     .kern_data   (kern_data[0]),
@@ -239,9 +258,9 @@ module kpn_top (
     .feat_phase  (feat_phase[1]),
     .feat_column (feat_column[1]),
     .feat_preset (feat_preset[1]),
-    .pw_valid    (pw_valid),
-    .pw_address  (pw_address),
-    .pw_data     (pw_data),
+    .pw_valid    (tile_pw_valid[1]),
+    .pw_address  (tile_pw_address[1]),
+    .pw_data     (tile_pw_data[1]),
     .kern_valid  (kern_valid[1]),
     .kern_ready  (kern_ready[1]),
     .kern_data   (kern_data[1]),
@@ -261,9 +280,9 @@ module kpn_top (
     .feat_phase  (feat_phase[2]),
     .feat_column (feat_column[2]),
     .feat_preset (feat_preset[2]),
-    .pw_valid    (pw_valid),
-    .pw_address  (pw_address),
-    .pw_data     (pw_data),
+    .pw_valid    (tile_pw_valid[2]),
+    .pw_address  (tile_pw_address[2]),
+    .pw_data     (tile_pw_data[2]),
     .kern_valid  (kern_valid[2]),
     .kern_ready  (kern_ready[2]),
     .kern_data   (kern_data[2]),
@@ -283,9 +302,9 @@ module kpn_top (
     .feat_phase  (feat_phase[3]),
     .feat_column (feat_column[3]),
     .feat_preset (feat_preset[3]),
-    .pw_valid    (pw_valid),
-    .pw_address  (pw_address),
-    .pw_data     (pw_data),
+    .pw_valid    (tile_pw_valid[3]),
+    .pw_address  (tile_pw_address[3]),
+    .pw_data     (tile_pw_data[3]),
     .kern_valid  (kern_valid[3]),
     .kern_ready  (kern_ready[3]),
     .kern_data   (kern_data[3]),
