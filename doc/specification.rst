@@ -430,8 +430,8 @@ and hold buffers, and its macros, at 52%.
      - Derivation
    * - tile
      - 125 x 83
-     - 157.25 x 97.20
-     - 36,000 cells (4,836 um2) and one 33.25 x 46.8 memory; the height
+     - 155.95 x 97.20
+     - 36,100 cells (4,791 um2) and one 33.25 x 46.8 memory; the height
        makes the die about twice as wide as tall
    * - bank column
      - 45 wide
@@ -439,8 +439,8 @@ and hold buffers, and its macros, at 52%.
      - a 33.25 x 84 bank and a lane of top logic facing its pins
    * - application
      - 65 x 178
-     - 63.94 x 205.20
-     - 20,000 cells (2,923 um2) and four 16.72 x 42 memories; as tall as
+     - 64.37 x 205.20
+     - 20,200 cells (2,923 um2) and four 16.72 x 42 memories; as tall as
        two tiles and their channel
    * - channel
      - at most 12
