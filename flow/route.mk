@@ -28,12 +28,18 @@ define route_rules
 $(call route_stage,$(1),cts,$(BUILD)/$(1)/place.odb,$(call pnr_sdc,$(1)))
 $(call route_stage,$(1),route,$(BUILD)/$(1)/cts.odb,$(call pnr_sdc,$(1)))
 $(call route_stage,$(1),eco,$(BUILD)/$(1)/route.odb,$(call pnr_sdc,$(1)))
-$(call route_stage,$(1),final,$(BUILD)/$(1)/eco.odb,$(call pnr_sdc,$(1)))
+$(call route_stage,$(1),hold,$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef,$(call pnr_sdc,$(1)))
+$(call route_stage,$(1),final,$(BUILD)/$(1)/hold.odb,$(call pnr_sdc,$(1)))
+
+$(BUILD)/$(1)/eco.spef: $(BUILD)/$(1)/eco.odb
+	@test -f $$@
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 	@test -f $$@
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(ROUTE_DIR)/stream.py
+$$(eval $$(call content_key,$(BUILD)/$(1)/gds.key,$(BUILD)/$(1)/final.def $(ROUTE_DIR)/stream.py))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key
 	@echo "gds: $(1), log in $(BUILD)/$(1)/gds.log"
 	@klayout -zz -r $(ROUTE_DIR)/stream.py -rd lyt=$(KLAYOUT_TECH) -rd design=$(BUILD)/$(1)/final.def \
 	  -rd lefs="$(call level_lefs,$(1))" -rd cells="$(CELL_GDS)" -rd top=$(1) -rd out=$$@ -rd empty='fakeram.*' \
@@ -43,9 +49,10 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def $(PNR_DIR)/image.py
 	@echo "image: $(1) final"
 	@klayout -zz -r $(PNR_DIR)/image.py -rd def_file=$(BUILD)/$(1)/final.def -rd png=$$@ -rd lefs="$(call level_lefs,$(1))"
 
-.PHONY: cts-$(1:kpn_%=%) route-$(1:kpn_%=%) final-$(1:kpn_%=%) signoff-$(1:kpn_%=%)
+.PHONY: cts-$(1:kpn_%=%) route-$(1:kpn_%=%) hold-$(1:kpn_%=%) final-$(1:kpn_%=%) signoff-$(1:kpn_%=%)
 cts-$(1:kpn_%=%): $(BUILD)/$(1)/cts.odb
 route-$(1:kpn_%=%): $(BUILD)/$(1)/route.odb
+hold-$(1:kpn_%=%): $(BUILD)/$(1)/hold.odb
 final-$(1:kpn_%=%): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.png
 
 # Full sign-off of the routed partition, both modes
@@ -65,7 +72,8 @@ $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 define routed_view_rules
 VIEW_SOURCE_$(1) ?= $$(if $$(wildcard $(BUILD)/$(1)/final.odb),final,place)
 ifeq ($$(VIEW_SOURCE_$(1)),final)
-$(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_tt.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(ROUTE_DIR)/abstract.tcl
+$(foreach corner,ss tt ff,$$(eval $$(call content_key,$(BUILD)/$(1)/abstract_routed_$(corner).key,$(BUILD)/$(1)/final.odb $(ROUTE_COMMON) $(PNR_LEVEL_FILES_$(1)) $(ROUTE_DIR)/abstract.tcl $(call pnr_sdc,$(1)),$(PNR_SETTINGS))))
+$(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_tt.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/abstract_routed_%.key
 	@mkdir -p $$(@D)
 	@echo "abstract: $(1) $$* from the routed database, log in $(BUILD)/$(1)/abstract_$$*.log"
 	@$(call PNR_ENV,$(1)) CORNER=$$* $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/abstract.tcl \

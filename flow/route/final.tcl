@@ -3,7 +3,11 @@
 source [file dirname [info script]]/common.tcl
 stage_begin final
 
-read_db $build_dir/eco.odb
+# Partitions continue from the hold stage, the top from its repair stage
+if {![info exists final_input]} {
+  set final_input hold
+}
+read_db $build_dir/$final_input.odb
 read_corners $route_corners
 read_tree_constraints
 
@@ -61,6 +65,9 @@ report_stage $build_dir/final.rpt
 # Add the routing figures
 set out [open $build_dir/final.rpt a]
 puts $out "router_violations [route_violations $build_dir/route.drc.rpt]"
+if {$final_input eq "hold" && [file exists $build_dir/hold.drc.rpt]} {
+  puts $out "hold_router_violations [route_violations $build_dir/hold.drc.rpt]"
+}
 set die [[block] getDieArea]
 set core [[block] getCoreArea]
 puts $out [format "die_um %.3f x %.3f" [um [$die dx]] [um [$die dy]]]

@@ -1,5 +1,7 @@
 # Final database, netlist and timing of the top
 
+# The top has no hold stage
+set final_input eco
 source [file dirname [info script]]/final.tcl
 
 # Report the partitions' clock arrival on extracted wires
