@@ -23,8 +23,9 @@ endef
 # Stages
 # Routing, repair and the final stage reuse the partitions' scripts, which the keys
 # therefore name too.
-$(eval $(call top_stage,cts,$(TOP_DIR)/place.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(call pnr_sdc,$(TOP))))
-$(eval $(call top_stage,route,$(TOP_DIR)/cts.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/route.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,cts,$(TOP_DIR)/place.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/top_balance.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,trunk,$(TOP_DIR)/cts.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/top_balance.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,route,$(TOP_DIR)/trunk.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/route.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,eco,$(TOP_DIR)/route.odb $(top_block_views),$(ROUTE_DIR)/eco.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,final,$(TOP_DIR)/eco.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/final.tcl $(call pnr_sdc,$(TOP))))
 
@@ -33,7 +34,9 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 
 # Layout with the partitions merged
 # The memories stay black boxes, at the top and inside the partitions.
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(top_block_gds) $(ROUTE_DIR)/stream.py
+$(eval $(call content_key,$(TOP_DIR)/gds.key,$(TOP_DIR)/final.def $(top_block_gds) $(ROUTE_DIR)/stream.py))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.key
 	@echo "gds: $(TOP), log in $(TOP_DIR)/gds.log"
 	@klayout -zz -r $(ROUTE_DIR)/stream.py -rd lyt=$(KLAYOUT_TECH) -rd design=$(TOP_DIR)/final.def \
 	  -rd lefs="$(top_lefs)" -rd cells="$(CELL_GDS)" -rd blocks="$(top_block_gds)" -rd top=$(TOP) -rd out=$@ \
@@ -52,8 +55,9 @@ $(TOP_SOURCES): $(TOP_DIR)/final.odb $(ROUTE_DIR)/top_sources.tcl
 	  >$(TOP_DIR)/sources.log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/sources.log | tail -5; exit 1; }
 	@grep "^Feed points" $(TOP_DIR)/sources.log
 
-.PHONY: cts-top route-top eco-top final-top sources-top signoff-top
+.PHONY: cts-top trunk-top route-top eco-top final-top sources-top signoff-top
 cts-top: $(TOP_DIR)/cts.odb
+trunk-top: $(TOP_DIR)/trunk.odb
 route-top: $(TOP_DIR)/route.odb
 eco-top: $(TOP_DIR)/eco.odb
 final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.png

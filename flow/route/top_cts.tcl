@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $route_dir/top_common.tcl
+source $route_dir/top_balance.tcl
 stage_begin cts
 
 read_db $build_dir/place.odb
@@ -15,72 +16,15 @@ estimate_parasitics -placement
 # The trunk is built by hand in the free area, because over a partition only M7 is
 # open to routing, vertical only and with reserved bands. A tree builder's trunk
 # took the straight line across the partitions, and its insertion delay rose from
-# 517 to 682 ps at the slow corner once routed. Delay buffers go in front of each
-# tap, clock gate and macro pin buffer, in steps searched at the balance corner. The
-# first step is a guess at one delay buffer at the fast corner.
-set trunk(step) 8.0
+# 517 to 682 ps at the slow corner once routed.
 set trunk(buffer) BUFx16f_ASAP7_75t_SL
 set trunk(tap) BUFx12f_ASAP7_75t_SL
 set trunk(pin_buffer) BUFx8_ASAP7_75t_SL
-set trunk(delay) BUFx2_ASAP7_75t_SL
-set trunk(delay_limit) 32
-set trunk(rounds) 5
-set trunk(corner) $tree(memory_corner)
+set trunk(cts_rounds) 5
 
 proc box_um {inst} {
   set box [$inst getBBox]
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
-
-proc new_inst {master name x y} {
-  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc new_clock_net {name} {
-  set net [odb::dbNet_create [block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "[$inst getName] has no output"
-}
-
-# Delay chain in front of a tap or a pin buffer
-proc set_chain {hanger count} {
-  global trunk
-  foreach inst [dict get $hanger chain] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$iterm isOutputSignal]} {
-        odb::dbNet_destroy $net
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-  set head [dict get $hanger head]
-  set name [dict get $hanger name]
-  lassign [$head getLocation] x y
-  set source [output_net [dict get $hanger node]]
-  set chain {}
-  for {set index 0} {$index < $count} {incr index} {
-    set inst [new_inst $trunk(delay) clock_delay_${name}_$index [um $x] [um $y]]
-    [$inst findITerm A] connect $source
-    set source [new_clock_net clock_delay_${name}_$index]
-    [$inst findITerm Y] connect $source
-    lappend chain $inst
-  }
-  [$head findITerm [dict get $hanger input]] connect $source
-  dict set hanger chain $chain
-  return $hanger
 }
 
 # Take the bank and partition clock pins off the clock
@@ -129,6 +73,8 @@ foreach inst [macros] {
 }
 lassign [box_um $application] app_x0 app_y0 app_x1 app_y1
 set app_center [expr {($app_x0 + $app_x1) / 2}]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
 set core_y0 [um [$core yMin]]
 set core_y1 [um [$core yMax]]
 set strip_y [expr {($app_y1 + $core_y1) / 2}]
@@ -166,11 +112,16 @@ foreach side {west east} {
     $side $lane_x $channel_y $channel_y0 $channel_y1 $pin_x]
 
   # Trunk nodes: name, place and parent
+  # The channel has a second node at its outer end. From the node at its inner end
+  # alone, the tree reached a spare flop 100 um away with 117 ps of slew at the
+  # typical corner on global-route wires.
+  set end_x [expr {$side eq "west" ? ($core_x0 + $pin_x) / 2 : ($pin_x + $core_x1) / 2}]
   lappend trunk_nodes \
     [list ${side}_strip $pin_x $strip_y port] \
     [list ${side}_lane $lane_x [expr {($strip_y + $channel_y) / 2}] port] \
     [list ${side}_gap $lane_x $channel_y ${side}_lane] \
     [list ${side}_channel [expr {($lane_x + $pin_x) / 2}] $channel_y ${side}_gap] \
+    [list ${side}_end $end_x $channel_y ${side}_channel] \
     [list ${side}_south $lane_x [expr {($core_y0 + $channel_y0) / 2}] ${side}_gap]
 }
 
@@ -220,7 +171,7 @@ foreach iterm $sinks {
     }
     $iterm disconnect
     lappend hangers [dict create name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] kind registers \
-      head $inst input [[$iterm getMTerm] getName] node $node($name) pins $pins chain {}]
+      head $inst input [[$iterm getMTerm] getName] source [output_net $node($name)] pins $pins chain {}]
     puts [format "Clock gate %s: %d registers, from trunk node %s" [$inst getName] [llength $pins] $name]
   } else {
     dict lappend tap_sinks $name $iterm
@@ -242,7 +193,7 @@ dict for {name iterms} $tap_sinks {
     $iterm connect $net
   }
   lappend tap_nets [$net getName]
-  lappend hangers [dict create name $name kind registers head $tap input A node $node($name) \
+  lappend hangers [dict create name $name kind registers head $tap input A source [output_net $node($name)] \
     pins [dict get $tap_registers $name] chain {}]
   puts [format "Tap %s: %d registers" [$tap getName] [llength $iterms]]
 }
@@ -275,6 +226,49 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
   -clk_nets [join [concat $tap_nets [lmap net $gated_nets {$net getName}]]]
 set_propagated_clock [all_clocks]
 
+# Move each tree buffer beside its loads
+# Where the centre of a cluster falls on a bank, legalization leaves the buffer at
+# the bank's far edge: one stood 99 um from its registers, with 95 ps of clock slew
+# at the typical corner. A buffer further than the limit from the load nearest its
+# loads' median goes beside that load, the lowest level of the tree first.
+set tree(buffer_reach) 20.0
+proc tree_level {inst} {
+  regexp {^clkbuf_([0-9]+)_} [$inst getName] -> level
+  return $level
+}
+set tree_buffers [lsort -decreasing -command {apply {{a b} {expr {[tree_level $a] - [tree_level $b]}}}} \
+  [lmap inst [[block] getInsts] {expr {[regexp {^clkbuf_[0-9]+_} [$inst getName]] ? $inst : [continue]}}]]
+set moved 0
+foreach inst $tree_buffers {
+  set points {}
+  foreach load [[output_net $inst] getITerms] {
+    if {[$load isInputSignal]} {
+      set box [$load getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $points] == 0} {
+    continue
+  }
+  set middle [expr {[llength $points] / 2}]
+  set median_x [lindex [lsort -integer [lmap point $points {lindex $point 0}]] $middle]
+  set median_y [lindex [lsort -integer [lmap point $points {lindex $point 1}]] $middle]
+  set nearest [lindex [lsort -integer -index 2 [lmap point $points {
+    list {*}$point [expr {abs([lindex $point 0] - $median_x) + abs([lindex $point 1] - $median_y)}]}]] 0]
+  lassign $nearest x y
+  lassign [$inst getLocation] inst_x inst_y
+  if {abs($inst_x - $x) + abs($inst_y - $y) > [dbu $tree(buffer_reach)]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "Moved $moved of [llength $tree_buffers] tree buffers beside their loads"
+
+# Legalize them now
+# Left overlapping until the end of the stage, they moved after hold repair, which
+# then missed 526 endpoints at the fast corner instead of 81.
+detailed_placement
+
 # Hang each macro clock pin on its nearest trunk node
 # The buffer stands beside the pin, outside the halo, in the area that the pin faces.
 foreach iterm $macro_pins {
@@ -305,106 +299,17 @@ foreach iterm $macro_pins {
   } else {
     set kind bank
   }
-  lappend hangers [dict create name $name kind $kind head $buffer input A node $node($parent) block $block \
-    pins [list "[$macro getName]/clk"] chain {}]
+  lappend hangers [dict create name $name kind $kind head $buffer input A source [output_net $node($parent)] \
+    block $block pins [list "[$macro getName]/clk"] chain {}]
   puts [format "Clock pin %s/clk (%s side) from trunk node %s" [$macro getName] $side $parent]
 }
 connect_supplies
-estimate_parasitics -placement
-
-# Arrival that a tap or pin buffer is balanced by, at a corner, in ps
-# A tap counts the mean of its registers, a partition its pin and its insertion
-# delay, and a bank its pin and the lead it must keep.
-proc hanger_arrival {hanger arrivals corner} {
-  global insertion tree
-  switch [dict get $hanger kind] {
-    registers {
-      set values {}
-      foreach pin [dict get $hanger pins] {
-        if {[dict exists $arrivals $pin $corner]} {
-          lappend values [dict get $arrivals $pin $corner]
-        }
-      }
-      return [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
-    }
-    partition {
-      set pin [lindex [dict get $hanger pins] 0]
-      return [expr {[pin_latency $pin $corner] + $insertion([dict get $hanger block],$corner)}]
-    }
-    bank {
-      return [expr {[pin_latency [lindex [dict get $hanger pins] 0] $corner] + $tree(memory_early)}]
-    }
-  }
-}
-
-# Register pins are matched by name without escapes, which the database keeps in
-# bus indices and the timer does not.
-proc hanger_arrivals {hangers corner} {
-  estimate_parasitics -placement
-  set arrivals {}
-  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
-    dict set arrivals [string map {\\ {}} [get_full_name $pin]] $corners
-  }
-  return [lmap hanger $hangers {hanger_arrival $hanger $arrivals $corner}]
-}
 
 # Balance the taps and the macro pins
-# All stand without delay first, and the latest sets the target. Each is then given
-# the number of delay buffers that its own step puts closest to the target, with
-# the step measured again in each round.
 progress "trunk balance"
 set hangers [lmap hanger $hangers {set_chain $hanger 0}]
-set corner $trunk(corner)
-set arrivals [hanger_arrivals $hangers $corner]
-set target [tcl::mathfunc::max {*}$arrivals]
-set updated {}
-foreach hanger $hangers arrival $arrivals {
-  dict set hanger bare $arrival
-  dict set hanger step $trunk(step)
-  dict set hanger count 0
-  dict set hanger best [list [expr {$arrival - $target}] 0]
-  lappend updated $hanger
-}
-set hangers $updated
-puts [format "Trunk target %.1f ps at %s" $target $corner]
-for {set round 0} {$round < $trunk(rounds)} {incr round} {
-  set updated {}
-  foreach hanger $hangers {
-    set miss [lindex [dict get $hanger best] 0]
-    set count [expr {[lindex [dict get $hanger best] 1] + round(-$miss / [dict get $hanger step])}]
-    set count [expr {max(0, min($trunk(delay_limit), $count))}]
-    dict set hanger count $count
-    lappend updated [set_chain $hanger $count]
-  }
-  set hangers $updated
-  set arrivals [hanger_arrivals $hangers $corner]
-  set updated {}
-  foreach hanger $hangers arrival $arrivals {
-    set count [dict get $hanger count]
-    if {$count > 0} {
-      dict set hanger step [expr {max(3.0, ($arrival - [dict get $hanger bare]) / $count)}]
-    }
-    if {abs($arrival - $target) < abs([lindex [dict get $hanger best] 0])} {
-      dict set hanger best [list [expr {$arrival - $target}] $count]
-    }
-    lappend updated $hanger
-  }
-  set hangers $updated
-  set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $target)}}]]
-  puts [format "Balance round %d: worst miss %.1f ps" $round $worst]
-}
-
-# Keep the best count of each
-set updated {}
-foreach hanger $hangers {
-  lappend updated [set_chain $hanger [lindex [dict get $hanger best] 1]]
-}
-set hangers $updated
-set arrivals [hanger_arrivals $hangers $corner]
-foreach hanger $hangers arrival $arrivals {
-  puts [format "Hung %s (%s) with %d delay buffers: %.1f ps against %.1f at %s" [dict get $hanger name] \
-    [dict get $hanger kind] [llength [dict get $hanger chain]] $arrival $target $corner]
-}
+estimate_parasitics -placement
+set hangers [balance_trunk $hangers $trunk(cts_rounds) {estimate_parasitics -placement}]
 connect_supplies
 
 # Constrain again with the tree built
@@ -414,6 +319,10 @@ report_partition_arrival $build_dir/cts_partitions_tree.rpt
 report_stage $build_dir/cts_tree.rpt
 
 # Repair setup, then hold at both corners
+# The top repairs hold only here, so its margin covers what the trunk's second
+# balance and routing take away: the first routed top lost 11 to 15 ps at FF on
+# short scan paths between taps.
+set tree(hold_margin) 15
 progress "repair setup"
 repair_timing -setup -setup_margin $tree(setup_margin) -repair_tns 100
 progress "repair hold"

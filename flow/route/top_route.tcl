@@ -2,9 +2,10 @@
 
 # The partitions' routing stage serves but for its repair on global-route wires. At
 # the top, setup repair on those wires had not finished its first iteration after
-# 12 minutes, so the repair is left to the threshold swaps of the ECO stage. The top's
-# settings give M7 as the top layer, and the M7 bands over the tiles are obstructions
-# in the database, which both routers keep clear of signal wires.
+# 12 minutes, so the repair is left to the ECO stage. The top's settings give M7 as
+# the top layer, and the M7 bands over the tiles are obstructions in the database,
+# which both routers keep clear of signal wires. The trunk comes balanced on
+# global-route wires from the stage before.
 source [file dirname [info script]]/common.tcl
 
 # Take the input-buffer pull from the partitions' stage
@@ -21,7 +22,7 @@ foreach line [split [file_text $route_dir/route.tcl] \n] {
 
 stage_begin route
 
-read_db $build_dir/cts.odb
+read_db $build_dir/trunk.odb
 read_corners $route_corners
 read_tree_constraints
 restrict_cells
@@ -40,8 +41,12 @@ foreach {layer adjustment} $route(adjustments) {
 progress "global route"
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_stage $build_dir/route_global.rpt
 source $route_dir/top_common.tcl
+report_stage $build_dir/route_global.rpt
+
+# Report the balance on global-route wires
+# Hold is not repaired here either: on these wires the repair had added about 80
+# buffers after 35 minutes.
 report_partition_arrival $build_dir/route_global_partitions.rpt
 
 # Route in detail
