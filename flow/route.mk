@@ -29,7 +29,8 @@ $(call route_stage,$(1),cts,$(BUILD)/$(1)/place.odb,$(call pnr_sdc,$(1)))
 $(call route_stage,$(1),route,$(BUILD)/$(1)/cts.odb,$(call pnr_sdc,$(1)))
 $(call route_stage,$(1),eco,$(BUILD)/$(1)/route.odb,$(call pnr_sdc,$(1)))
 $(call route_stage,$(1),hold,$(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef,$(call pnr_sdc,$(1)))
-$(call route_stage,$(1),final,$(BUILD)/$(1)/hold.odb,$(call pnr_sdc,$(1)))
+$(call route_stage,$(1),tune,$(BUILD)/$(1)/hold.odb,$(call pnr_sdc,$(1)))
+$(call route_stage,$(1),final,$(BUILD)/$(1)/tune.odb,$(call pnr_sdc,$(1)))
 
 $(BUILD)/$(1)/eco.spef: $(BUILD)/$(1)/eco.odb
 	@test -f $$@

@@ -2,5 +2,5 @@
 # kpn_gen as u_gen0: build/kpn_top/pdn.odb over build/kpn_gen/final.odb
 
 [power]
-sources.VDD = [["M6", 3.248, 2.800], ["M6", 3.248, 4.960], ["M6", 3.248, 7.120], ["M6", 3.248, 9.280], ["M6", 3.248, 11.440], ["M6", 3.248, 13.600], ["M6", 3.248, 15.760], ["M6", 3.248, 17.920], ["M6", 3.248, 20.080], ["M6", 3.248, 22.240], ["M6", 3.248, 24.400], ["M6", 3.248, 26.560], ["M6", 3.248, 28.720], ["M6", 3.248, 30.880], ["M6", 3.248, 33.040], ["M6", 3.248, 35.200], ["M6", 3.248, 37.360], ["M6", 3.248, 39.520], ["M6", 3.248, 41.680], ["M6", 3.248, 43.840], ["M6", 3.248, 46.000], ["M6", 3.248, 48.160], ["M6", 3.248, 50.320], ["M6", 3.248, 52.480], ["M6", 3.248, 54.640], ["M6", 3.248, 56.800], ["M6", 3.248, 58.960], ["M6", 3.248, 61.120], ["M6", 3.248, 63.280], ["M6", 3.248, 65.440], ["M6", 3.248, 67.600], ["M6", 3.248, 69.760], ["M6", 3.248, 71.920], ["M6", 3.248, 74.080], ["M6", 3.248, 76.240], ["M6", 3.248, 78.400], ["M6", 3.248, 80.560], ["M6", 3.248, 82.720], ["M6", 3.248, 84.880], ["M6", 3.248, 87.040], ["M6", 3.248, 89.200], ["M6", 3.248, 91.360], ["M6", 3.248, 93.520], ["M6", 3.248, 95.680], ["M6", 14.048, 2.800], ["M6", 14.048, 4.960], ["M6", 14.048, 7.120], ["M6", 14.048, 9.280], ["M6", 14.048, 11.440], ["M6", 14.048, 13.600], ["M6", 14.048, 15.760], ["M6", 14.048, 17.920], ["M6", 14.048, 20.080], ["M6", 14.048, 22.240], ["M6", 14.048, 24.400], ["M6", 14.048, 26.560], ["M6", 14.048, 28.720], ["M6", 14.048, 30.880], ["M6", 14.048, 33.040], ["M6", 14.048, 35.200], ["M6", 14.048, 37.360], ["M6", 14.048, 39.520], ["M6", 14.048, 41.680], ["M6", 14.048, 43.840], ["M6", 14.048, 46.000], ["M6", 14.048, 48.160], ["M6", 14.048, 50.320], ["M6", 14.048, 52.480], ["M6", 14.048, 54.640], ["M6", 14.048, 56.800], ["M6", 14.048, 58.960], ["M6", 14.048, 61.120], ["M6", 14.048, 63.280], ["M6", 14.048, 65.440], ["M6", 14.048, 67.600], ["M6", 14.048, 69.760], ["M6", 14.048, 71.920], ["M6", 14.048, 74.080], ["M6", 14.048, 76.240], ["M6", 14.048, 78.400], ["M6", 14.048, 80.560], ["M6", 14.048, 82.720], ["M6", 14.048, 84.880], ["M6", 14.048, 87.040], ["M6", 14.048, 89.200], ["M6", 14.048, 91.360], ["M6", 14.048, 93.520], ["M6", 14.048, 95.680], ["M6", 24.848, 2.800], ["M6", 24.848, 4.960], ["M6", 24.848, 7.120], ["M6", 24.848, 9.280], ["M6", 24.848, 11.440], ["M6", 24.848, 13.600], ["M6", 24.848, 15.760], ["M6", 24.848, 17.920], ["M6", 24.848, 20.080], ["M6", 24.848, 22.240], ["M6", 24.848, 24.400], ["M6", 24.848, 26.560], ["M6", 24.848, 28.720], ["M6", 24.848, 30.880], ["M6", 24.848, 33.040], ["M6", 24.848, 35.200], ["M6", 24.848, 37.360], ["M6", 24.848, 39.520], ["M6", 24.848, 41.680], ["M6", 24.848, 43.840], ["M6", 24.848, 46.000], ["M6", 24.848, 48.160], ["M6", 24.848, 50.320], ["M6", 24.848, 52.480], ["M6", 24.848, 54.640], ["M6", 24.848, 56.800], ["M6", 24.848, 58.960], ["M6", 24.848, 61.120], ["M6", 24.848, 63.280], ["M6", 24.848, 65.440], ["M6", 24.848, 67.600], ["M6", 24.848, 69.760], ["M6", 24.848, 71.920], ["M6", 24.848, 74.080], ["M6", 24.848, 76.240], ["M6", 24.848, 78.400], ["M6", 24.848, 80.560], ["M6", 24.848, 82.720], ["M6", 24.848, 84.880], ["M6", 24.848, 87.040], ["M6", 24.848, 89.200], ["M6", 24.848, 91.360], ["M6", 24.848, 93.520], ["M6", 24.848, 95.680], ["M6", 35.648, 2.800], ["M6", 35.648, 4.960], ["M6", 35.648, 7.120], ["M6", 35.648, 9.280], ["M6", 35.648, 11.440], ["M6", 35.648, 13.600], ["M6", 35.648, 15.760], ["M6", 35.648, 17.920], ["M6", 35.648, 20.080], ["M6", 35.648, 22.240], ["M6", 35.648, 24.400], ["M6", 35.648, 26.560], ["M6", 35.648, 28.720], ["M6", 35.648, 30.880], ["M6", 35.648, 33.040], ["M6", 35.648, 35.200], ["M6", 35.648, 37.360], ["M6", 35.648, 39.520], ["M6", 35.648, 41.680], ["M6", 35.648, 43.840], ["M6", 35.648, 46.000], ["M6", 35.648, 48.160], ["M6", 35.648, 50.320], ["M6", 35.648, 52.480], ["M6", 35.648, 54.640], ["M6", 35.648, 56.800], ["M6", 35.648, 58.960], ["M6", 35.648, 61.120], ["M6", 35.648, 63.280], ["M6", 35.648, 65.440], ["M6", 35.648, 67.600], ["M6", 35.648, 69.760], ["M6", 35.648, 71.920], ["M6", 35.648, 74.080], ["M6", 35.648, 76.240], ["M6", 35.648, 78.400], ["M6", 35.648, 80.560], ["M6", 35.648, 82.720], ["M6", 35.648, 84.880], ["M6", 35.648, 87.040], ["M6", 35.648, 89.200], ["M6", 35.648, 91.360], ["M6", 35.648, 93.520], ["M6", 35.648, 95.680], ["M6", 46.448, 2.800], ["M6", 46.448, 4.808], ["M6", 46.448, 93.520], ["M6", 46.448, 95.680], ["M6", 57.248, 2.800], ["M6", 57.248, 4.808], ["M6", 57.248, 93.520], ["M6", 57.248, 95.680], ["M6", 68.048, 2.800], ["M6", 68.048, 4.808], ["M6", 68.048, 93.520], ["M6", 68.048, 95.680], ["M6", 78.848, 2.800], ["M6", 78.848, 4.808], ["M6", 78.848, 93.520], ["M6", 78.848, 95.680], ["M6", 89.648, 2.800], ["M6", 89.648, 4.808], ["M6", 89.648, 93.520], ["M6", 89.648, 95.680], ["M6", 100.448, 2.800], ["M6", 100.448, 4.808], ["M6", 100.448, 93.520], ["M6", 100.448, 95.680], ["M6", 111.248, 2.800], ["M6", 111.248, 4.808], ["M6", 111.248, 93.520], ["M6", 111.248, 95.680], ["M6", 122.048, 2.800], ["M6", 122.048, 4.960], ["M6", 122.048, 7.120], ["M6", 122.048, 9.280], ["M6", 122.048, 11.440], ["M6", 122.048, 13.600], ["M6", 122.048, 15.760], ["M6", 122.048, 17.920], ["M6", 122.048, 20.080], ["M6", 122.048, 22.240], ["M6", 122.048, 24.400], ["M6", 122.048, 26.560], ["M6", 122.048, 28.720], ["M6", 122.048, 30.880], ["M6", 122.048, 33.040], ["M6", 122.048, 35.200], ["M6", 122.048, 37.360], ["M6", 122.048, 39.520], ["M6", 122.048, 41.680], ["M6", 122.048, 43.840], ["M6", 122.048, 46.000], ["M6", 122.048, 48.160], ["M6", 122.048, 50.320], ["M6", 122.048, 52.480], ["M6", 122.048, 54.640], ["M6", 122.048, 56.800], ["M6", 122.048, 58.960], ["M6", 122.048, 61.120], ["M6", 122.048, 63.280], ["M6", 122.048, 65.440], ["M6", 122.048, 67.600], ["M6", 122.048, 69.760], ["M6", 122.048, 71.920], ["M6", 122.048, 74.080], ["M6", 122.048, 76.240], ["M6", 122.048, 78.400], ["M6", 122.048, 80.560], ["M6", 122.048, 82.720], ["M6", 122.048, 84.880], ["M6", 122.048, 87.040], ["M6", 122.048, 89.200], ["M6", 122.048, 91.360], ["M6", 122.048, 93.520], ["M6", 122.048, 95.680], ["M6", 132.848, 2.800], ["M6", 132.848, 4.960], ["M6", 132.848, 7.120], ["M6", 132.848, 9.280], ["M6", 132.848, 11.440], ["M6", 132.848, 13.600], ["M6", 132.848, 15.760], ["M6", 132.848, 17.920], ["M6", 132.848, 20.080], ["M6", 132.848, 22.240], ["M6", 132.848, 24.400], ["M6", 132.848, 26.560], ["M6", 132.848, 28.720], ["M6", 132.848, 30.880], ["M6", 132.848, 33.040], ["M6", 132.848, 35.200], ["M6", 132.848, 37.360], ["M6", 132.848, 39.520], ["M6", 132.848, 41.680], ["M6", 132.848, 43.840], ["M6", 132.848, 46.000], ["M6", 132.848, 48.160], ["M6", 132.848, 50.320], ["M6", 132.848, 52.480], ["M6", 132.848, 54.640], ["M6", 132.848, 56.800], ["M6", 132.848, 58.960], ["M6", 132.848, 61.120], ["M6", 132.848, 63.280], ["M6", 132.848, 65.440], ["M6", 132.848, 67.600], ["M6", 132.848, 69.760], ["M6", 132.848, 71.920], ["M6", 132.848, 74.080], ["M6", 132.848, 76.240], ["M6", 132.848, 78.400], ["M6", 132.848, 80.560], ["M6", 132.848, 82.720], ["M6", 132.848, 84.880], ["M6", 132.848, 87.040], ["M6", 132.848, 89.200], ["M6", 132.848, 91.360], ["M6", 132.848, 93.520], ["M6", 132.848, 95.680], ["M6", 143.648, 2.800], ["M6", 143.648, 4.960], ["M6", 143.648, 7.120], ["M6", 143.648, 9.280], ["M6", 143.648, 11.440], ["M6", 143.648, 13.600], ["M6", 143.648, 15.760], ["M6", 143.648, 17.920], ["M6", 143.648, 20.080], ["M6", 143.648, 22.240], ["M6", 143.648, 24.400], ["M6", 143.648, 26.560], ["M6", 143.648, 28.720], ["M6", 143.648, 30.880], ["M6", 143.648, 33.040], ["M6", 143.648, 35.200], ["M6", 143.648, 37.360], ["M6", 143.648, 39.520], ["M6", 143.648, 41.680], ["M6", 143.648, 43.840], ["M6", 143.648, 46.000], ["M6", 143.648, 48.160], ["M6", 143.648, 50.320], ["M6", 143.648, 52.480], ["M6", 143.648, 54.640], ["M6", 143.648, 56.800], ["M6", 143.648, 58.960], ["M6", 143.648, 61.120], ["M6", 143.648, 63.280], ["M6", 143.648, 65.440], ["M6", 143.648, 67.600], ["M6", 143.648, 69.760], ["M6", 143.648, 71.920], ["M6", 143.648, 74.080], ["M6", 143.648, 76.240], ["M6", 143.648, 78.400], ["M6", 143.648, 80.560], ["M6", 143.648, 82.720], ["M6", 143.648, 84.880], ["M6", 143.648, 87.040], ["M6", 143.648, 89.200], ["M6", 143.648, 91.360], ["M6", 143.648, 93.520], ["M6", 143.648, 95.680], ["M6", 154.448, 2.800], ["M6", 154.448, 4.960], ["M6", 154.448, 7.120], ["M6", 154.448, 9.280], ["M6", 154.448, 11.440], ["M6", 154.448, 13.600], ["M6", 154.448, 15.760], ["M6", 154.448, 17.920], ["M6", 154.448, 20.080], ["M6", 154.448, 22.240], ["M6", 154.448, 24.400], ["M6", 154.448, 26.560], ["M6", 154.448, 28.720], ["M6", 154.448, 30.880], ["M6", 154.448, 33.040], ["M6", 154.448, 35.200], ["M6", 154.448, 37.360], ["M6", 154.448, 39.520], ["M6", 154.448, 41.680], ["M6", 154.448, 43.840], ["M6", 154.448, 46.000], ["M6", 154.448, 48.160], ["M6", 154.448, 50.320], ["M6", 154.448, 52.480], ["M6", 154.448, 54.640], ["M6", 154.448, 56.800], ["M6", 154.448, 58.960], ["M6", 154.448, 61.120], ["M6", 154.448, 63.280], ["M6", 154.448, 65.440], ["M6", 154.448, 67.600], ["M6", 154.448, 69.760], ["M6", 154.448, 71.920], ["M6", 154.448, 74.080], ["M6", 154.448, 76.240], ["M6", 154.448, 78.400], ["M6", 154.448, 80.560], ["M6", 154.448, 82.720], ["M6", 154.448, 84.880], ["M6", 154.448, 87.040], ["M6", 154.448, 89.200], ["M6", 154.448, 91.360], ["M6", 154.448, 93.520], ["M6", 154.448, 95.680]]
-sources.VSS = [["M6", 2.160, 2.160], ["M6", 2.160, 4.320], ["M6", 2.160, 6.480], ["M6", 2.160, 8.640], ["M6", 2.160, 10.800], ["M6", 2.160, 12.960], ["M6", 2.160, 15.120], ["M6", 2.160, 17.280], ["M6", 2.160, 19.440], ["M6", 2.160, 21.600], ["M6", 2.160, 23.760], ["M6", 2.160, 25.920], ["M6", 2.160, 28.080], ["M6", 2.160, 30.240], ["M6", 2.160, 32.400], ["M6", 2.160, 34.560], ["M6", 2.160, 36.720], ["M6", 2.160, 38.880], ["M6", 2.160, 41.040], ["M6", 2.160, 43.200], ["M6", 2.160, 45.360], ["M6", 2.160, 47.520], ["M6", 2.160, 49.680], ["M6", 2.160, 51.840], ["M6", 2.160, 54.000], ["M6", 2.160, 56.160], ["M6", 2.160, 58.320], ["M6", 2.160, 60.480], ["M6", 2.160, 62.640], ["M6", 2.160, 64.800], ["M6", 2.160, 66.960], ["M6", 2.160, 69.120], ["M6", 2.160, 71.280], ["M6", 2.160, 73.440], ["M6", 2.160, 75.600], ["M6", 2.160, 77.760], ["M6", 2.160, 79.920], ["M6", 2.160, 82.080], ["M6", 2.160, 84.240], ["M6", 2.160, 86.400], ["M6", 2.160, 88.560], ["M6", 2.160, 90.720], ["M6", 2.160, 92.880], ["M6", 2.160, 95.040], ["M6", 12.960, 2.160], ["M6", 12.960, 4.320], ["M6", 12.960, 6.480], ["M6", 12.960, 8.640], ["M6", 12.960, 10.800], ["M6", 12.960, 12.960], ["M6", 12.960, 15.120], ["M6", 12.960, 17.280], ["M6", 12.960, 19.440], ["M6", 12.960, 21.600], ["M6", 12.960, 23.760], ["M6", 12.960, 25.920], ["M6", 12.960, 28.080], ["M6", 12.960, 30.240], ["M6", 12.960, 32.400], ["M6", 12.960, 34.560], ["M6", 12.960, 36.720], ["M6", 12.960, 38.880], ["M6", 12.960, 41.040], ["M6", 12.960, 43.200], ["M6", 12.960, 45.360], ["M6", 12.960, 47.520], ["M6", 12.960, 49.680], ["M6", 12.960, 51.840], ["M6", 12.960, 54.000], ["M6", 12.960, 56.160], ["M6", 12.960, 58.320], ["M6", 12.960, 60.480], ["M6", 12.960, 62.640], ["M6", 12.960, 64.800], ["M6", 12.960, 66.960], ["M6", 12.960, 69.120], ["M6", 12.960, 71.280], ["M6", 12.960, 73.440], ["M6", 12.960, 75.600], ["M6", 12.960, 77.760], ["M6", 12.960, 79.920], ["M6", 12.960, 82.080], ["M6", 12.960, 84.240], ["M6", 12.960, 86.400], ["M6", 12.960, 88.560], ["M6", 12.960, 90.720], ["M6", 12.960, 92.880], ["M6", 12.960, 95.040], ["M6", 23.760, 2.160], ["M6", 23.760, 4.320], ["M6", 23.760, 6.480], ["M6", 23.760, 8.640], ["M6", 23.760, 10.800], ["M6", 23.760, 12.960], ["M6", 23.760, 15.120], ["M6", 23.760, 17.280], ["M6", 23.760, 19.440], ["M6", 23.760, 21.600], ["M6", 23.760, 23.760], ["M6", 23.760, 25.920], ["M6", 23.760, 28.080], ["M6", 23.760, 30.240], ["M6", 23.760, 32.400], ["M6", 23.760, 34.560], ["M6", 23.760, 36.720], ["M6", 23.760, 38.880], ["M6", 23.760, 41.040], ["M6", 23.760, 43.200], ["M6", 23.760, 45.360], ["M6", 23.760, 47.520], ["M6", 23.760, 49.680], ["M6", 23.760, 51.840], ["M6", 23.760, 54.000], ["M6", 23.760, 56.160], ["M6", 23.760, 58.320], ["M6", 23.760, 60.480], ["M6", 23.760, 62.640], ["M6", 23.760, 64.800], ["M6", 23.760, 66.960], ["M6", 23.760, 69.120], ["M6", 23.760, 71.280], ["M6", 23.760, 73.440], ["M6", 23.760, 75.600], ["M6", 23.760, 77.760], ["M6", 23.760, 79.920], ["M6", 23.760, 82.080], ["M6", 23.760, 84.240], ["M6", 23.760, 86.400], ["M6", 23.760, 88.560], ["M6", 23.760, 90.720], ["M6", 23.760, 92.880], ["M6", 23.760, 95.040], ["M6", 34.560, 2.160], ["M6", 34.560, 4.320], ["M6", 34.560, 6.480], ["M6", 34.560, 8.640], ["M6", 34.560, 10.800], ["M6", 34.560, 12.960], ["M6", 34.560, 15.120], ["M6", 34.560, 17.280], ["M6", 34.560, 19.440], ["M6", 34.560, 21.600], ["M6", 34.560, 23.760], ["M6", 34.560, 25.920], ["M6", 34.560, 28.080], ["M6", 34.560, 30.240], ["M6", 34.560, 32.400], ["M6", 34.560, 34.560], ["M6", 34.560, 36.720], ["M6", 34.560, 38.880], ["M6", 34.560, 41.040], ["M6", 34.560, 43.200], ["M6", 34.560, 45.360], ["M6", 34.560, 47.520], ["M6", 34.560, 49.680], ["M6", 34.560, 51.840], ["M6", 34.560, 54.000], ["M6", 34.560, 56.160], ["M6", 34.560, 58.320], ["M6", 34.560, 60.480], ["M6", 34.560, 62.640], ["M6", 34.560, 64.800], ["M6", 34.560, 66.960], ["M6", 34.560, 69.120], ["M6", 34.560, 71.280], ["M6", 34.560, 73.440], ["M6", 34.560, 75.600], ["M6", 34.560, 77.760], ["M6", 34.560, 79.920], ["M6", 34.560, 82.080], ["M6", 34.560, 84.240], ["M6", 34.560, 86.400], ["M6", 34.560, 88.560], ["M6", 34.560, 90.720], ["M6", 34.560, 92.880], ["M6", 34.560, 95.040], ["M6", 45.360, 2.160], ["M6", 45.360, 4.320], ["M6", 45.360, 92.880], ["M6", 45.360, 95.040], ["M6", 56.160, 2.160], ["M6", 56.160, 4.320], ["M6", 56.160, 92.880], ["M6", 56.160, 95.040], ["M6", 66.960, 2.160], ["M6", 66.960, 4.320], ["M6", 66.960, 92.880], ["M6", 66.960, 95.040], ["M6", 77.760, 2.160], ["M6", 77.760, 4.320], ["M6", 77.760, 92.880], ["M6", 77.760, 95.040], ["M6", 88.560, 2.160], ["M6", 88.560, 4.320], ["M6", 88.560, 92.880], ["M6", 88.560, 95.040], ["M6", 99.360, 2.160], ["M6", 99.360, 4.320], ["M6", 99.360, 92.880], ["M6", 99.360, 95.040], ["M6", 110.160, 2.160], ["M6", 110.160, 4.320], ["M6", 110.160, 92.880], ["M6", 110.160, 95.040], ["M6", 120.960, 2.160], ["M6", 120.960, 4.320], ["M6", 120.960, 6.480], ["M6", 120.960, 8.640], ["M6", 120.960, 10.800], ["M6", 120.960, 12.960], ["M6", 120.960, 15.120], ["M6", 120.960, 17.280], ["M6", 120.960, 19.440], ["M6", 120.960, 21.600], ["M6", 120.960, 23.760], ["M6", 120.960, 25.920], ["M6", 120.960, 28.080], ["M6", 120.960, 30.240], ["M6", 120.960, 32.400], ["M6", 120.960, 34.560], ["M6", 120.960, 36.720], ["M6", 120.960, 38.880], ["M6", 120.960, 41.040], ["M6", 120.960, 43.200], ["M6", 120.960, 45.360], ["M6", 120.960, 47.520], ["M6", 120.960, 49.680], ["M6", 120.960, 51.840], ["M6", 120.960, 54.000], ["M6", 120.960, 56.160], ["M6", 120.960, 58.320], ["M6", 120.960, 60.480], ["M6", 120.960, 62.640], ["M6", 120.960, 64.800], ["M6", 120.960, 66.960], ["M6", 120.960, 69.120], ["M6", 120.960, 71.280], ["M6", 120.960, 73.440], ["M6", 120.960, 75.600], ["M6", 120.960, 77.760], ["M6", 120.960, 79.920], ["M6", 120.960, 82.080], ["M6", 120.960, 84.240], ["M6", 120.960, 86.400], ["M6", 120.960, 88.560], ["M6", 120.960, 90.720], ["M6", 120.960, 92.880], ["M6", 120.960, 95.040], ["M6", 131.760, 2.160], ["M6", 131.760, 4.320], ["M6", 131.760, 6.480], ["M6", 131.760, 8.640], ["M6", 131.760, 10.800], ["M6", 131.760, 12.960], ["M6", 131.760, 15.120], ["M6", 131.760, 17.280], ["M6", 131.760, 19.440], ["M6", 131.760, 21.600], ["M6", 131.760, 23.760], ["M6", 131.760, 25.920], ["M6", 131.760, 28.080], ["M6", 131.760, 30.240], ["M6", 131.760, 32.400], ["M6", 131.760, 34.560], ["M6", 131.760, 36.720], ["M6", 131.760, 38.880], ["M6", 131.760, 41.040], ["M6", 131.760, 43.200], ["M6", 131.760, 45.360], ["M6", 131.760, 47.520], ["M6", 131.760, 49.680], ["M6", 131.760, 51.840], ["M6", 131.760, 54.000], ["M6", 131.760, 56.160], ["M6", 131.760, 58.320], ["M6", 131.760, 60.480], ["M6", 131.760, 62.640], ["M6", 131.760, 64.800], ["M6", 131.760, 66.960], ["M6", 131.760, 69.120], ["M6", 131.760, 71.280], ["M6", 131.760, 73.440], ["M6", 131.760, 75.600], ["M6", 131.760, 77.760], ["M6", 131.760, 79.920], ["M6", 131.760, 82.080], ["M6", 131.760, 84.240], ["M6", 131.760, 86.400], ["M6", 131.760, 88.560], ["M6", 131.760, 90.720], ["M6", 131.760, 92.880], ["M6", 131.760, 95.040], ["M6", 142.560, 2.160], ["M6", 142.560, 4.320], ["M6", 142.560, 6.480], ["M6", 142.560, 8.640], ["M6", 142.560, 10.800], ["M6", 142.560, 12.960], ["M6", 142.560, 15.120], ["M6", 142.560, 17.280], ["M6", 142.560, 19.440], ["M6", 142.560, 21.600], ["M6", 142.560, 23.760], ["M6", 142.560, 25.920], ["M6", 142.560, 28.080], ["M6", 142.560, 30.240], ["M6", 142.560, 32.400], ["M6", 142.560, 34.560], ["M6", 142.560, 36.720], ["M6", 142.560, 38.880], ["M6", 142.560, 41.040], ["M6", 142.560, 43.200], ["M6", 142.560, 45.360], ["M6", 142.560, 47.520], ["M6", 142.560, 49.680], ["M6", 142.560, 51.840], ["M6", 142.560, 54.000], ["M6", 142.560, 56.160], ["M6", 142.560, 58.320], ["M6", 142.560, 60.480], ["M6", 142.560, 62.640], ["M6", 142.560, 64.800], ["M6", 142.560, 66.960], ["M6", 142.560, 69.120], ["M6", 142.560, 71.280], ["M6", 142.560, 73.440], ["M6", 142.560, 75.600], ["M6", 142.560, 77.760], ["M6", 142.560, 79.920], ["M6", 142.560, 82.080], ["M6", 142.560, 84.240], ["M6", 142.560, 86.400], ["M6", 142.560, 88.560], ["M6", 142.560, 90.720], ["M6", 142.560, 92.880], ["M6", 142.560, 95.040], ["M6", 153.360, 2.160], ["M6", 153.360, 4.320], ["M6", 153.360, 6.480], ["M6", 153.360, 8.640], ["M6", 153.360, 10.800], ["M6", 153.360, 12.960], ["M6", 153.360, 15.120], ["M6", 153.360, 17.280], ["M6", 153.360, 19.440], ["M6", 153.360, 21.600], ["M6", 153.360, 23.760], ["M6", 153.360, 25.920], ["M6", 153.360, 28.080], ["M6", 153.360, 30.240], ["M6", 153.360, 32.400], ["M6", 153.360, 34.560], ["M6", 153.360, 36.720], ["M6", 153.360, 38.880], ["M6", 153.360, 41.040], ["M6", 153.360, 43.200], ["M6", 153.360, 45.360], ["M6", 153.360, 47.520], ["M6", 153.360, 49.680], ["M6", 153.360, 51.840], ["M6", 153.360, 54.000], ["M6", 153.360, 56.160], ["M6", 153.360, 58.320], ["M6", 153.360, 60.480], ["M6", 153.360, 62.640], ["M6", 153.360, 64.800], ["M6", 153.360, 66.960], ["M6", 153.360, 69.120], ["M6", 153.360, 71.280], ["M6", 153.360, 73.440], ["M6", 153.360, 75.600], ["M6", 153.360, 77.760], ["M6", 153.360, 79.920], ["M6", 153.360, 82.080], ["M6", 153.360, 84.240], ["M6", 153.360, 86.400], ["M6", 153.360, 88.560], ["M6", 153.360, 90.720], ["M6", 153.360, 92.880], ["M6", 153.360, 95.040]]
+sources.VDD = [["M6", 3.224, 2.800], ["M6", 3.224, 4.960], ["M6", 3.224, 7.120], ["M6", 3.224, 9.280], ["M6", 3.224, 11.440], ["M6", 3.224, 13.600], ["M6", 3.224, 15.760], ["M6", 3.224, 17.920], ["M6", 3.224, 20.080], ["M6", 3.224, 22.240], ["M6", 3.224, 24.400], ["M6", 3.224, 26.560], ["M6", 3.224, 28.720], ["M6", 3.224, 30.880], ["M6", 3.224, 33.040], ["M6", 3.224, 35.200], ["M6", 3.224, 37.360], ["M6", 3.224, 39.520], ["M6", 3.224, 41.680], ["M6", 3.224, 43.840], ["M6", 3.224, 46.000], ["M6", 3.224, 48.160], ["M6", 3.224, 50.320], ["M6", 3.224, 52.480], ["M6", 3.224, 54.640], ["M6", 3.224, 56.800], ["M6", 3.224, 58.960], ["M6", 3.224, 61.120], ["M6", 3.224, 63.280], ["M6", 3.224, 65.440], ["M6", 3.224, 67.600], ["M6", 3.224, 69.760], ["M6", 3.224, 71.920], ["M6", 3.224, 74.080], ["M6", 3.224, 76.240], ["M6", 3.224, 78.400], ["M6", 3.224, 80.560], ["M6", 3.224, 82.720], ["M6", 3.224, 84.880], ["M6", 3.224, 87.040], ["M6", 3.224, 89.200], ["M6", 3.224, 91.360], ["M6", 3.224, 93.520], ["M6", 3.224, 95.680], ["M6", 14.024, 2.800], ["M6", 14.024, 4.960], ["M6", 14.024, 7.120], ["M6", 14.024, 9.280], ["M6", 14.024, 11.440], ["M6", 14.024, 13.600], ["M6", 14.024, 15.760], ["M6", 14.024, 17.920], ["M6", 14.024, 20.080], ["M6", 14.024, 22.240], ["M6", 14.024, 24.400], ["M6", 14.024, 26.560], ["M6", 14.024, 28.720], ["M6", 14.024, 30.880], ["M6", 14.024, 33.040], ["M6", 14.024, 35.200], ["M6", 14.024, 37.360], ["M6", 14.024, 39.520], ["M6", 14.024, 41.680], ["M6", 14.024, 43.840], ["M6", 14.024, 46.000], ["M6", 14.024, 48.160], ["M6", 14.024, 50.320], ["M6", 14.024, 52.480], ["M6", 14.024, 54.640], ["M6", 14.024, 56.800], ["M6", 14.024, 58.960], ["M6", 14.024, 61.120], ["M6", 14.024, 63.280], ["M6", 14.024, 65.440], ["M6", 14.024, 67.600], ["M6", 14.024, 69.760], ["M6", 14.024, 71.920], ["M6", 14.024, 74.080], ["M6", 14.024, 76.240], ["M6", 14.024, 78.400], ["M6", 14.024, 80.560], ["M6", 14.024, 82.720], ["M6", 14.024, 84.880], ["M6", 14.024, 87.040], ["M6", 14.024, 89.200], ["M6", 14.024, 91.360], ["M6", 14.024, 93.520], ["M6", 14.024, 95.680], ["M6", 24.824, 2.800], ["M6", 24.824, 4.960], ["M6", 24.824, 7.120], ["M6", 24.824, 9.280], ["M6", 24.824, 11.440], ["M6", 24.824, 13.600], ["M6", 24.824, 15.760], ["M6", 24.824, 17.920], ["M6", 24.824, 20.080], ["M6", 24.824, 22.240], ["M6", 24.824, 24.400], ["M6", 24.824, 26.560], ["M6", 24.824, 28.720], ["M6", 24.824, 30.880], ["M6", 24.824, 33.040], ["M6", 24.824, 35.200], ["M6", 24.824, 37.360], ["M6", 24.824, 39.520], ["M6", 24.824, 41.680], ["M6", 24.824, 43.840], ["M6", 24.824, 46.000], ["M6", 24.824, 48.160], ["M6", 24.824, 50.320], ["M6", 24.824, 52.480], ["M6", 24.824, 54.640], ["M6", 24.824, 56.800], ["M6", 24.824, 58.960], ["M6", 24.824, 61.120], ["M6", 24.824, 63.280], ["M6", 24.824, 65.440], ["M6", 24.824, 67.600], ["M6", 24.824, 69.760], ["M6", 24.824, 71.920], ["M6", 24.824, 74.080], ["M6", 24.824, 76.240], ["M6", 24.824, 78.400], ["M6", 24.824, 80.560], ["M6", 24.824, 82.720], ["M6", 24.824, 84.880], ["M6", 24.824, 87.040], ["M6", 24.824, 89.200], ["M6", 24.824, 91.360], ["M6", 24.824, 93.520], ["M6", 24.824, 95.680], ["M6", 35.624, 2.800], ["M6", 35.624, 4.960], ["M6", 35.624, 7.120], ["M6", 35.624, 9.280], ["M6", 35.624, 11.440], ["M6", 35.624, 13.600], ["M6", 35.624, 15.760], ["M6", 35.624, 17.920], ["M6", 35.624, 20.080], ["M6", 35.624, 22.240], ["M6", 35.624, 24.400], ["M6", 35.624, 26.560], ["M6", 35.624, 28.720], ["M6", 35.624, 30.880], ["M6", 35.624, 33.040], ["M6", 35.624, 35.200], ["M6", 35.624, 37.360], ["M6", 35.624, 39.520], ["M6", 35.624, 41.680], ["M6", 35.624, 43.840], ["M6", 35.624, 46.000], ["M6", 35.624, 48.160], ["M6", 35.624, 50.320], ["M6", 35.624, 52.480], ["M6", 35.624, 54.640], ["M6", 35.624, 56.800], ["M6", 35.624, 58.960], ["M6", 35.624, 61.120], ["M6", 35.624, 63.280], ["M6", 35.624, 65.440], ["M6", 35.624, 67.600], ["M6", 35.624, 69.760], ["M6", 35.624, 71.920], ["M6", 35.624, 74.080], ["M6", 35.624, 76.240], ["M6", 35.624, 78.400], ["M6", 35.624, 80.560], ["M6", 35.624, 82.720], ["M6", 35.624, 84.880], ["M6", 35.624, 87.040], ["M6", 35.624, 89.200], ["M6", 35.624, 91.360], ["M6", 35.624, 93.520], ["M6", 35.624, 95.680], ["M6", 46.424, 2.800], ["M6", 46.424, 4.808], ["M6", 46.424, 93.520], ["M6", 46.424, 95.680], ["M6", 57.224, 2.800], ["M6", 57.224, 4.808], ["M6", 57.224, 93.520], ["M6", 57.224, 95.680], ["M6", 68.024, 2.800], ["M6", 68.024, 4.808], ["M6", 68.024, 93.520], ["M6", 68.024, 95.680], ["M6", 78.824, 2.800], ["M6", 78.824, 4.808], ["M6", 78.824, 93.520], ["M6", 78.824, 95.680], ["M6", 89.624, 2.800], ["M6", 89.624, 4.808], ["M6", 89.624, 93.520], ["M6", 89.624, 95.680], ["M6", 100.424, 2.800], ["M6", 100.424, 4.808], ["M6", 100.424, 93.520], ["M6", 100.424, 95.680], ["M6", 111.224, 2.800], ["M6", 111.224, 4.808], ["M6", 111.224, 93.520], ["M6", 111.224, 95.680], ["M6", 122.024, 2.800], ["M6", 122.024, 4.960], ["M6", 122.024, 7.120], ["M6", 122.024, 9.280], ["M6", 122.024, 11.440], ["M6", 122.024, 13.600], ["M6", 122.024, 15.760], ["M6", 122.024, 17.920], ["M6", 122.024, 20.080], ["M6", 122.024, 22.240], ["M6", 122.024, 24.400], ["M6", 122.024, 26.560], ["M6", 122.024, 28.720], ["M6", 122.024, 30.880], ["M6", 122.024, 33.040], ["M6", 122.024, 35.200], ["M6", 122.024, 37.360], ["M6", 122.024, 39.520], ["M6", 122.024, 41.680], ["M6", 122.024, 43.840], ["M6", 122.024, 46.000], ["M6", 122.024, 48.160], ["M6", 122.024, 50.320], ["M6", 122.024, 52.480], ["M6", 122.024, 54.640], ["M6", 122.024, 56.800], ["M6", 122.024, 58.960], ["M6", 122.024, 61.120], ["M6", 122.024, 63.280], ["M6", 122.024, 65.440], ["M6", 122.024, 67.600], ["M6", 122.024, 69.760], ["M6", 122.024, 71.920], ["M6", 122.024, 74.080], ["M6", 122.024, 76.240], ["M6", 122.024, 78.400], ["M6", 122.024, 80.560], ["M6", 122.024, 82.720], ["M6", 122.024, 84.880], ["M6", 122.024, 87.040], ["M6", 122.024, 89.200], ["M6", 122.024, 91.360], ["M6", 122.024, 93.520], ["M6", 122.024, 95.680], ["M6", 132.824, 2.800], ["M6", 132.824, 4.960], ["M6", 132.824, 7.120], ["M6", 132.824, 9.280], ["M6", 132.824, 11.440], ["M6", 132.824, 13.600], ["M6", 132.824, 15.760], ["M6", 132.824, 17.920], ["M6", 132.824, 20.080], ["M6", 132.824, 22.240], ["M6", 132.824, 24.400], ["M6", 132.824, 26.560], ["M6", 132.824, 28.720], ["M6", 132.824, 30.880], ["M6", 132.824, 33.040], ["M6", 132.824, 35.200], ["M6", 132.824, 37.360], ["M6", 132.824, 39.520], ["M6", 132.824, 41.680], ["M6", 132.824, 43.840], ["M6", 132.824, 46.000], ["M6", 132.824, 48.160], ["M6", 132.824, 50.320], ["M6", 132.824, 52.480], ["M6", 132.824, 54.640], ["M6", 132.824, 56.800], ["M6", 132.824, 58.960], ["M6", 132.824, 61.120], ["M6", 132.824, 63.280], ["M6", 132.824, 65.440], ["M6", 132.824, 67.600], ["M6", 132.824, 69.760], ["M6", 132.824, 71.920], ["M6", 132.824, 74.080], ["M6", 132.824, 76.240], ["M6", 132.824, 78.400], ["M6", 132.824, 80.560], ["M6", 132.824, 82.720], ["M6", 132.824, 84.880], ["M6", 132.824, 87.040], ["M6", 132.824, 89.200], ["M6", 132.824, 91.360], ["M6", 132.824, 93.520], ["M6", 132.824, 95.680], ["M6", 143.624, 2.800], ["M6", 143.624, 4.960], ["M6", 143.624, 7.120], ["M6", 143.624, 9.280], ["M6", 143.624, 11.440], ["M6", 143.624, 13.600], ["M6", 143.624, 15.760], ["M6", 143.624, 17.920], ["M6", 143.624, 20.080], ["M6", 143.624, 22.240], ["M6", 143.624, 24.400], ["M6", 143.624, 26.560], ["M6", 143.624, 28.720], ["M6", 143.624, 30.880], ["M6", 143.624, 33.040], ["M6", 143.624, 35.200], ["M6", 143.624, 37.360], ["M6", 143.624, 39.520], ["M6", 143.624, 41.680], ["M6", 143.624, 43.840], ["M6", 143.624, 46.000], ["M6", 143.624, 48.160], ["M6", 143.624, 50.320], ["M6", 143.624, 52.480], ["M6", 143.624, 54.640], ["M6", 143.624, 56.800], ["M6", 143.624, 58.960], ["M6", 143.624, 61.120], ["M6", 143.624, 63.280], ["M6", 143.624, 65.440], ["M6", 143.624, 67.600], ["M6", 143.624, 69.760], ["M6", 143.624, 71.920], ["M6", 143.624, 74.080], ["M6", 143.624, 76.240], ["M6", 143.624, 78.400], ["M6", 143.624, 80.560], ["M6", 143.624, 82.720], ["M6", 143.624, 84.880], ["M6", 143.624, 87.040], ["M6", 143.624, 89.200], ["M6", 143.624, 91.360], ["M6", 143.624, 93.520], ["M6", 143.624, 95.680], ["M6", 154.424, 2.800], ["M6", 154.424, 4.960], ["M6", 154.424, 7.120], ["M6", 154.424, 9.280], ["M6", 154.424, 11.440], ["M6", 154.424, 13.600], ["M6", 154.424, 15.760], ["M6", 154.424, 17.920], ["M6", 154.424, 20.080], ["M6", 154.424, 22.240], ["M6", 154.424, 24.400], ["M6", 154.424, 26.560], ["M6", 154.424, 28.720], ["M6", 154.424, 30.880], ["M6", 154.424, 33.040], ["M6", 154.424, 35.200], ["M6", 154.424, 37.360], ["M6", 154.424, 39.520], ["M6", 154.424, 41.680], ["M6", 154.424, 43.840], ["M6", 154.424, 46.000], ["M6", 154.424, 48.160], ["M6", 154.424, 50.320], ["M6", 154.424, 52.480], ["M6", 154.424, 54.640], ["M6", 154.424, 56.800], ["M6", 154.424, 58.960], ["M6", 154.424, 61.120], ["M6", 154.424, 63.280], ["M6", 154.424, 65.440], ["M6", 154.424, 67.600], ["M6", 154.424, 69.760], ["M6", 154.424, 71.920], ["M6", 154.424, 74.080], ["M6", 154.424, 76.240], ["M6", 154.424, 78.400], ["M6", 154.424, 80.560], ["M6", 154.424, 82.720], ["M6", 154.424, 84.880], ["M6", 154.424, 87.040], ["M6", 154.424, 89.200], ["M6", 154.424, 91.360], ["M6", 154.424, 93.520], ["M6", 154.424, 95.680]]
+sources.VSS = [["M6", 2.136, 2.160], ["M6", 2.136, 4.320], ["M6", 2.136, 6.480], ["M6", 2.136, 8.640], ["M6", 2.136, 10.800], ["M6", 2.136, 12.960], ["M6", 2.136, 15.120], ["M6", 2.136, 17.280], ["M6", 2.136, 19.440], ["M6", 2.136, 21.600], ["M6", 2.136, 23.760], ["M6", 2.136, 25.920], ["M6", 2.136, 28.080], ["M6", 2.136, 30.240], ["M6", 2.136, 32.400], ["M6", 2.136, 34.560], ["M6", 2.136, 36.720], ["M6", 2.136, 38.880], ["M6", 2.136, 41.040], ["M6", 2.136, 43.200], ["M6", 2.136, 45.360], ["M6", 2.136, 47.520], ["M6", 2.136, 49.680], ["M6", 2.136, 51.840], ["M6", 2.136, 54.000], ["M6", 2.136, 56.160], ["M6", 2.136, 58.320], ["M6", 2.136, 60.480], ["M6", 2.136, 62.640], ["M6", 2.136, 64.800], ["M6", 2.136, 66.960], ["M6", 2.136, 69.120], ["M6", 2.136, 71.280], ["M6", 2.136, 73.440], ["M6", 2.136, 75.600], ["M6", 2.136, 77.760], ["M6", 2.136, 79.920], ["M6", 2.136, 82.080], ["M6", 2.136, 84.240], ["M6", 2.136, 86.400], ["M6", 2.136, 88.560], ["M6", 2.136, 90.720], ["M6", 2.136, 92.880], ["M6", 2.136, 95.040], ["M6", 12.936, 2.160], ["M6", 12.936, 4.320], ["M6", 12.936, 6.480], ["M6", 12.936, 8.640], ["M6", 12.936, 10.800], ["M6", 12.936, 12.960], ["M6", 12.936, 15.120], ["M6", 12.936, 17.280], ["M6", 12.936, 19.440], ["M6", 12.936, 21.600], ["M6", 12.936, 23.760], ["M6", 12.936, 25.920], ["M6", 12.936, 28.080], ["M6", 12.936, 30.240], ["M6", 12.936, 32.400], ["M6", 12.936, 34.560], ["M6", 12.936, 36.720], ["M6", 12.936, 38.880], ["M6", 12.936, 41.040], ["M6", 12.936, 43.200], ["M6", 12.936, 45.360], ["M6", 12.936, 47.520], ["M6", 12.936, 49.680], ["M6", 12.936, 51.840], ["M6", 12.936, 54.000], ["M6", 12.936, 56.160], ["M6", 12.936, 58.320], ["M6", 12.936, 60.480], ["M6", 12.936, 62.640], ["M6", 12.936, 64.800], ["M6", 12.936, 66.960], ["M6", 12.936, 69.120], ["M6", 12.936, 71.280], ["M6", 12.936, 73.440], ["M6", 12.936, 75.600], ["M6", 12.936, 77.760], ["M6", 12.936, 79.920], ["M6", 12.936, 82.080], ["M6", 12.936, 84.240], ["M6", 12.936, 86.400], ["M6", 12.936, 88.560], ["M6", 12.936, 90.720], ["M6", 12.936, 92.880], ["M6", 12.936, 95.040], ["M6", 23.736, 2.160], ["M6", 23.736, 4.320], ["M6", 23.736, 6.480], ["M6", 23.736, 8.640], ["M6", 23.736, 10.800], ["M6", 23.736, 12.960], ["M6", 23.736, 15.120], ["M6", 23.736, 17.280], ["M6", 23.736, 19.440], ["M6", 23.736, 21.600], ["M6", 23.736, 23.760], ["M6", 23.736, 25.920], ["M6", 23.736, 28.080], ["M6", 23.736, 30.240], ["M6", 23.736, 32.400], ["M6", 23.736, 34.560], ["M6", 23.736, 36.720], ["M6", 23.736, 38.880], ["M6", 23.736, 41.040], ["M6", 23.736, 43.200], ["M6", 23.736, 45.360], ["M6", 23.736, 47.520], ["M6", 23.736, 49.680], ["M6", 23.736, 51.840], ["M6", 23.736, 54.000], ["M6", 23.736, 56.160], ["M6", 23.736, 58.320], ["M6", 23.736, 60.480], ["M6", 23.736, 62.640], ["M6", 23.736, 64.800], ["M6", 23.736, 66.960], ["M6", 23.736, 69.120], ["M6", 23.736, 71.280], ["M6", 23.736, 73.440], ["M6", 23.736, 75.600], ["M6", 23.736, 77.760], ["M6", 23.736, 79.920], ["M6", 23.736, 82.080], ["M6", 23.736, 84.240], ["M6", 23.736, 86.400], ["M6", 23.736, 88.560], ["M6", 23.736, 90.720], ["M6", 23.736, 92.880], ["M6", 23.736, 95.040], ["M6", 34.536, 2.160], ["M6", 34.536, 4.320], ["M6", 34.536, 6.480], ["M6", 34.536, 8.640], ["M6", 34.536, 10.800], ["M6", 34.536, 12.960], ["M6", 34.536, 15.120], ["M6", 34.536, 17.280], ["M6", 34.536, 19.440], ["M6", 34.536, 21.600], ["M6", 34.536, 23.760], ["M6", 34.536, 25.920], ["M6", 34.536, 28.080], ["M6", 34.536, 30.240], ["M6", 34.536, 32.400], ["M6", 34.536, 34.560], ["M6", 34.536, 36.720], ["M6", 34.536, 38.880], ["M6", 34.536, 41.040], ["M6", 34.536, 43.200], ["M6", 34.536, 45.360], ["M6", 34.536, 47.520], ["M6", 34.536, 49.680], ["M6", 34.536, 51.840], ["M6", 34.536, 54.000], ["M6", 34.536, 56.160], ["M6", 34.536, 58.320], ["M6", 34.536, 60.480], ["M6", 34.536, 62.640], ["M6", 34.536, 64.800], ["M6", 34.536, 66.960], ["M6", 34.536, 69.120], ["M6", 34.536, 71.280], ["M6", 34.536, 73.440], ["M6", 34.536, 75.600], ["M6", 34.536, 77.760], ["M6", 34.536, 79.920], ["M6", 34.536, 82.080], ["M6", 34.536, 84.240], ["M6", 34.536, 86.400], ["M6", 34.536, 88.560], ["M6", 34.536, 90.720], ["M6", 34.536, 92.880], ["M6", 34.536, 95.040], ["M6", 45.336, 2.160], ["M6", 45.336, 4.320], ["M6", 45.336, 92.880], ["M6", 45.336, 95.040], ["M6", 56.136, 2.160], ["M6", 56.136, 4.320], ["M6", 56.136, 92.880], ["M6", 56.136, 95.040], ["M6", 66.936, 2.160], ["M6", 66.936, 4.320], ["M6", 66.936, 92.880], ["M6", 66.936, 95.040], ["M6", 77.736, 2.160], ["M6", 77.736, 4.320], ["M6", 77.736, 92.880], ["M6", 77.736, 95.040], ["M6", 88.536, 2.160], ["M6", 88.536, 4.320], ["M6", 88.536, 92.880], ["M6", 88.536, 95.040], ["M6", 99.336, 2.160], ["M6", 99.336, 4.320], ["M6", 99.336, 92.880], ["M6", 99.336, 95.040], ["M6", 110.136, 2.160], ["M6", 110.136, 4.320], ["M6", 110.136, 92.880], ["M6", 110.136, 95.040], ["M6", 120.936, 2.160], ["M6", 120.936, 4.320], ["M6", 120.936, 6.480], ["M6", 120.936, 8.640], ["M6", 120.936, 10.800], ["M6", 120.936, 12.960], ["M6", 120.936, 15.120], ["M6", 120.936, 17.280], ["M6", 120.936, 19.440], ["M6", 120.936, 21.600], ["M6", 120.936, 23.760], ["M6", 120.936, 25.920], ["M6", 120.936, 28.080], ["M6", 120.936, 30.240], ["M6", 120.936, 32.400], ["M6", 120.936, 34.560], ["M6", 120.936, 36.720], ["M6", 120.936, 38.880], ["M6", 120.936, 41.040], ["M6", 120.936, 43.200], ["M6", 120.936, 45.360], ["M6", 120.936, 47.520], ["M6", 120.936, 49.680], ["M6", 120.936, 51.840], ["M6", 120.936, 54.000], ["M6", 120.936, 56.160], ["M6", 120.936, 58.320], ["M6", 120.936, 60.480], ["M6", 120.936, 62.640], ["M6", 120.936, 64.800], ["M6", 120.936, 66.960], ["M6", 120.936, 69.120], ["M6", 120.936, 71.280], ["M6", 120.936, 73.440], ["M6", 120.936, 75.600], ["M6", 120.936, 77.760], ["M6", 120.936, 79.920], ["M6", 120.936, 82.080], ["M6", 120.936, 84.240], ["M6", 120.936, 86.400], ["M6", 120.936, 88.560], ["M6", 120.936, 90.720], ["M6", 120.936, 92.880], ["M6", 120.936, 95.040], ["M6", 131.736, 2.160], ["M6", 131.736, 4.320], ["M6", 131.736, 6.480], ["M6", 131.736, 8.640], ["M6", 131.736, 10.800], ["M6", 131.736, 12.960], ["M6", 131.736, 15.120], ["M6", 131.736, 17.280], ["M6", 131.736, 19.440], ["M6", 131.736, 21.600], ["M6", 131.736, 23.760], ["M6", 131.736, 25.920], ["M6", 131.736, 28.080], ["M6", 131.736, 30.240], ["M6", 131.736, 32.400], ["M6", 131.736, 34.560], ["M6", 131.736, 36.720], ["M6", 131.736, 38.880], ["M6", 131.736, 41.040], ["M6", 131.736, 43.200], ["M6", 131.736, 45.360], ["M6", 131.736, 47.520], ["M6", 131.736, 49.680], ["M6", 131.736, 51.840], ["M6", 131.736, 54.000], ["M6", 131.736, 56.160], ["M6", 131.736, 58.320], ["M6", 131.736, 60.480], ["M6", 131.736, 62.640], ["M6", 131.736, 64.800], ["M6", 131.736, 66.960], ["M6", 131.736, 69.120], ["M6", 131.736, 71.280], ["M6", 131.736, 73.440], ["M6", 131.736, 75.600], ["M6", 131.736, 77.760], ["M6", 131.736, 79.920], ["M6", 131.736, 82.080], ["M6", 131.736, 84.240], ["M6", 131.736, 86.400], ["M6", 131.736, 88.560], ["M6", 131.736, 90.720], ["M6", 131.736, 92.880], ["M6", 131.736, 95.040], ["M6", 142.536, 2.160], ["M6", 142.536, 4.320], ["M6", 142.536, 6.480], ["M6", 142.536, 8.640], ["M6", 142.536, 10.800], ["M6", 142.536, 12.960], ["M6", 142.536, 15.120], ["M6", 142.536, 17.280], ["M6", 142.536, 19.440], ["M6", 142.536, 21.600], ["M6", 142.536, 23.760], ["M6", 142.536, 25.920], ["M6", 142.536, 28.080], ["M6", 142.536, 30.240], ["M6", 142.536, 32.400], ["M6", 142.536, 34.560], ["M6", 142.536, 36.720], ["M6", 142.536, 38.880], ["M6", 142.536, 41.040], ["M6", 142.536, 43.200], ["M6", 142.536, 45.360], ["M6", 142.536, 47.520], ["M6", 142.536, 49.680], ["M6", 142.536, 51.840], ["M6", 142.536, 54.000], ["M6", 142.536, 56.160], ["M6", 142.536, 58.320], ["M6", 142.536, 60.480], ["M6", 142.536, 62.640], ["M6", 142.536, 64.800], ["M6", 142.536, 66.960], ["M6", 142.536, 69.120], ["M6", 142.536, 71.280], ["M6", 142.536, 73.440], ["M6", 142.536, 75.600], ["M6", 142.536, 77.760], ["M6", 142.536, 79.920], ["M6", 142.536, 82.080], ["M6", 142.536, 84.240], ["M6", 142.536, 86.400], ["M6", 142.536, 88.560], ["M6", 142.536, 90.720], ["M6", 142.536, 92.880], ["M6", 142.536, 95.040], ["M6", 153.336, 2.160], ["M6", 153.336, 4.320], ["M6", 153.336, 6.480], ["M6", 153.336, 8.640], ["M6", 153.336, 10.800], ["M6", 153.336, 12.960], ["M6", 153.336, 15.120], ["M6", 153.336, 17.280], ["M6", 153.336, 19.440], ["M6", 153.336, 21.600], ["M6", 153.336, 23.760], ["M6", 153.336, 25.920], ["M6", 153.336, 28.080], ["M6", 153.336, 30.240], ["M6", 153.336, 32.400], ["M6", 153.336, 34.560], ["M6", 153.336, 36.720], ["M6", 153.336, 38.880], ["M6", 153.336, 41.040], ["M6", 153.336, 43.200], ["M6", 153.336, 45.360], ["M6", 153.336, 47.520], ["M6", 153.336, 49.680], ["M6", 153.336, 51.840], ["M6", 153.336, 54.000], ["M6", 153.336, 56.160], ["M6", 153.336, 58.320], ["M6", 153.336, 60.480], ["M6", 153.336, 62.640], ["M6", 153.336, 64.800], ["M6", 153.336, 66.960], ["M6", 153.336, 69.120], ["M6", 153.336, 71.280], ["M6", 153.336, 73.440], ["M6", 153.336, 75.600], ["M6", 153.336, 77.760], ["M6", 153.336, 79.920], ["M6", 153.336, 82.080], ["M6", 153.336, 84.240], ["M6", 153.336, 86.400], ["M6", 153.336, 88.560], ["M6", 153.336, 90.720], ["M6", 153.336, 92.880], ["M6", 153.336, 95.040]]

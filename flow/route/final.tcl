@@ -3,9 +3,10 @@
 source [file dirname [info script]]/common.tcl
 stage_begin final
 
-# Partitions continue from the hold stage, the top from its repair stage
+# Partitions continue from the hold stage and its threshold repair, the top from
+# its repair stage
 if {![info exists final_input]} {
-  set final_input hold
+  set final_input tune
 }
 read_db $build_dir/$final_input.odb
 read_corners $route_corners
@@ -65,7 +66,7 @@ report_stage $build_dir/final.rpt
 # Add the routing figures
 set out [open $build_dir/final.rpt a]
 puts $out "router_violations [route_violations $build_dir/route.drc.rpt]"
-if {$final_input eq "hold" && [file exists $build_dir/hold.drc.rpt]} {
+if {$final_input eq "tune" && [file exists $build_dir/hold.drc.rpt]} {
   puts $out "hold_router_violations [route_violations $build_dir/hold.drc.rpt]"
 }
 set die [[block] getDieArea]
