@@ -63,12 +63,15 @@ eco-top: $(TOP_DIR)/eco.odb
 final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.png
 sources-top: $(TOP_SOURCES)
 
-# Sign-off of the routed top, without the bench and the decks
-# A configuration with [files] in another build tree can be named in TOP_SIGNOFF_CONFIG.
-TOP_SIGNOFF_CHECKS ?= placement,macros,grid,routing,slack,clocks,electrical
+# Full sign-off of the routed top, both modes
+# TOP_SIGNOFF_CHECKS=LIST runs only those checks, for instance while the decks
+# would take most of the time. SIGNOFF_FLAGS=--record renews the top's row of
+# runs/signoff.csv. A configuration with [files] in another build tree can be
+# named in TOP_SIGNOFF_CONFIG.
+TOP_SIGNOFF_CHECKS ?=
 TOP_SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 signoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_SOURCES)
-	@echo "signoff: $(TOP) --only $(TOP_SIGNOFF_CHECKS), log in $(TOP_DIR)/signoff.log"
-	@$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --only $(TOP_SIGNOFF_CHECKS) -j $(NUM_THREADS) --out $(TOP_DIR)/signoff \
-	  >$(TOP_DIR)/signoff.log 2>&1 || { tail -1 $(TOP_DIR)/signoff.log; exit 1; }
+	@echo "signoff: $(TOP)$(if $(TOP_SIGNOFF_CHECKS), --only $(TOP_SIGNOFF_CHECKS)), log in $(TOP_DIR)/signoff.log"
+	@$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) $(if $(TOP_SIGNOFF_CHECKS),--only $(TOP_SIGNOFF_CHECKS)) -j $(NUM_THREADS) \
+	  $(SIGNOFF_FLAGS) --out $(TOP_DIR)/signoff >$(TOP_DIR)/signoff.log 2>&1 || { tail -1 $(TOP_DIR)/signoff.log; exit 1; }
 	@tail -1 $(TOP_DIR)/signoff.log

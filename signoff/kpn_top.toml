@@ -13,12 +13,14 @@ gds = "build/kpn_top/final.gds"
 name = "kpn_gen"
 lef = "build/kpn_gen/abstract/kpn_gen.lef"
 gds = "build/kpn_gen/final.gds"
+report = "build/kpn_gen/signoff/report.json"
 lib = { slow = "build/kpn_gen/abstract/kpn_gen_ss.lib", typical = "build/kpn_gen/abstract/kpn_gen_tt.lib", fast = "build/kpn_gen/abstract/kpn_gen_ff.lib" }
 
 [[macro]]
 name = "kpn_app"
 lef = "build/kpn_app/abstract/kpn_app.lef"
 gds = "build/kpn_app/final.gds"
+report = "build/kpn_app/signoff/report.json"
 lib = { slow = "build/kpn_app/abstract/kpn_app_ss.lib", typical = "build/kpn_app/abstract/kpn_app_tt.lib", fast = "build/kpn_app/abstract/kpn_app_ff.lib" }
 
 # Memories of the top and of the partitions

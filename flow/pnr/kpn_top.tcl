@@ -49,3 +49,13 @@ set setting(pins) [list \
 set setting(spare_focus) {
   status {instances u_registers.status* cells {flop 2 and2 2 or2 2 nor2 2 inv 2 oa21 1}}
 }
+
+# Legalization reach
+# The top's cells sit in narrow lanes between the banks and the partitions, and the
+# placer can leave a cell more than the legalizer's default 100 rows from a free
+# site (DPL-0036 on u_bank1.write_kernel[84]_reg with the final outlines), so the
+# top's legalizer may move a cell up to 400 rows.
+rename detailed_placement default_detailed_placement
+proc detailed_placement {args} {
+  default_detailed_placement -max_displacement {2000 400} {*}$args
+}
