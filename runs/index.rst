@@ -150,6 +150,26 @@ standard cells without taps and macros.
      - 0
      - not recorded
      - :doc:`007-top-trial-route`
+   * - route-gen-3
+     - kpn_gen
+     - routed, ECO, hold, sign-off
+     - +13.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 5,794.0
+     - :doc:`008-final-partitions`
+   * - route-app-3
+     - kpn_app
+     - routed, ECO, hold, sign-off
+     - +2.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,732.0
+     - :doc:`008-final-partitions`
 
 Testbench and mutants
 ---------------------

@@ -17,48 +17,47 @@ the middle and the M7 power straps outside the reserved bands.
 ## Status
 
 The RTL, the testbench and the flow to GDS of the partitions are complete
-at full size. `kpn_app` is routed and signed off (SIGNOFF PASS). `kpn_gen`
-is routed with GDS and fails two checks, listed in `signoff/pending`: hold
-at FF by 5.8 ps on 12 scan paths, and 208 registers that the RTL check
-does not prove. The top routes with no violation on trial views of the
-partitions, but misses setup by 356 ps and hold by 52 ps, and has no
-sign-off run. The RTL is not frozen, since the top's clock-gate enables may
-still need an RTL change. Figures come from the runs named in
-[runs/index.rst](runs/index.rst): the partitions from the scripts of commit
-`4992a8f`, signed off at `a9e22b1` (kpn_app) and `6544189` (kpn_gen).
+at full size. Both partitions were rebuilt and signed off in this state:
+`kpn_app` passes (SIGNOFF PASS); `kpn_gen` passes every check but its
+static drop on VSS (1.88% against 1.0%, a missing via row under its
+memory's halo), which stands in `signoff/pending`. The top is being routed
+on these partitions and has no sign-off run yet; a routed top on the tile's earlier views missed
+setup by 203 ps at SS. The RTL is not frozen, since the
+top's remaining setup misses call for RTL changes. Figures come from the
+runs named in [runs/index.rst](runs/index.rst): the partitions from the
+scripts of commit `5d8b2c2`, signed off on the same files (runs/008).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +6.0 ps, kpn_gen +5.6 ps; top -355.6 ps (trial route) | runs/006, runs/007 |
-| Hold at FF | >= 0 | sign-off: kpn_app +3.2 ps, kpn_gen -5.8 ps (12 scan paths); top -52.4 ps (trial route) | runs/006, runs/007 |
+| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +2.1 ps, kpn_gen +13.8 ps; top not signed off | runs/008 |
+| Hold at FF | >= 0 | sign-off: kpn_app +5.4 ps, kpn_gen +6.3 ps; top not signed off | runs/008 |
 | Throughput | 1 pixel per clock within a row (goal 800 a kilo-clock or more) | 1000 pixels a kilo-clock | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
-| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 42,166, application 24,617; top 7,760 placed; about 201,000 in all | runs/006 |
-| Outlines | derived | tile 157.25 x 97.20 um, application 64.37 x 205.20 um | runs/006 |
+| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,671, application 24,887; top not counted yet | runs/008 |
+| Outlines | derived | tile 155.95 x 97.20 um, application 64.37 x 205.20 um | runs/008 |
 | SLVT share | at most 28% a level | kpn_gen 11.3%, kpn_app 3.4%, kpn_top 2.3% (placed) | `make check-slvt` |
-| Partition utilization | 52% +/- 2 routed | kpn_app 52.08%, kpn_gen 50.54% | runs/006 |
+| Partition utilization | 52% +/- 2 routed | kpn_app 52.23%, kpn_gen 50.60% | runs/008 |
 | Channels | at most 12 um | 10.82 um | runs/007 |
-| Top aspect | about 2:1 | 471.31 x 221.40 um (2.13), placed with the earlier application outline | `make check-place-top` |
+| Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | top floorplan of the final partitions |
 | M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | `make check-place-top` |
-| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.52%, kpn_gen 0.76%; top not run | runs/006 |
-| Power | | kpn_app 33.4 mW, kpn_gen 26.8 mW at TT on the workload | runs/006 |
+| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.52%, kpn_gen 1.88% (VSS, pending); top not run | runs/008 |
+| Power | | kpn_app 33.4 mW, kpn_gen 26.7 mW at TT on the workload | runs/008 |
 | Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | `make test` |
 | Spare cells | 2% of cell area, 30 um | kpn_gen 2.56%, 12.8 um; kpn_app 2.53%, 14.4 um; kpn_top 7.16%, 23.6 um (placed) | `make check-spares` |
-| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen FAIL (slack, rtl); kpn_top not run | runs/006 |
+| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen FAIL (ir, pending); kpn_top not run | runs/008 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
 the period at synthesis, and gives up one pixel per clock (runs/001).
 
 ## Open items
 
-- kpn_gen: a routed hold ECO (buffers on the 12 scan inputs) and the cause
-  of the unproved registers in the RTL check.
-- kpn_top: a tree balanced on routed wires, the feature stage's clock-gate
-  enables, hold repair, GDS on the partitions of runs/006, IR and sign-off;
-  then the flat timing and clock checks (`make check-timing`), which have
-  run only on trial inputs.
-- `make signoff` is written but has not run from a clean checkout; the
-  top's rule there still runs a subset of the checks.
+- kpn_gen: the via row under the memory's halo (IR), which needs a new
+  tile layout.
+- kpn_top: setup at SS (the feature credit loop, the partition reset, the
+  preset copies and the stream TVALID inputs), hold at FF, IR and sign-off
+  on the final partitions; then the flat timing and clock checks (`make
+  check-timing`), which have run only on trial inputs.
+- `make signoff` is written but has not run from a clean checkout.
 - RTL freeze.
 - The metal-only respin and its XOR.
 - The throughput run at 20 multipliers: the testbench may not override the
