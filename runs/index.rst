@@ -170,6 +170,16 @@ standard cells without taps and macros.
      - 0
      - 3,732.0
      - :doc:`008-final-partitions`
+   * - route-top-2
+     - kpn_top
+     - routed on final partitions, sign-off
+     - -203.7
+     - -2,024.8
+     - -15.3
+     - 0
+     - 0
+     - 1,735.5
+     - :doc:`009-top-final-partitions`
 
 Testbench and mutants
 ---------------------

@@ -109,3 +109,19 @@ reason = "The clamp never acts in function mode. Kernels come only from the gene
 module = "kpn_top_reset"
 text = ["assign core_early_n = scan_mode ? rst_n : core_sync_n", "assign apb_n = scan_mode ? presetn : apb_sync_n"]
 reason = "scan_mode is 1 only in shift mode, where the reset pins bypass the synchronizers for the tester (Kellyite-KPN specification, Modes). The testbench runs in function mode with scan_mode at 0."
+
+# Ports that hold a constant or that nothing reads
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[12]", "apb_prdata[13]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "read data above bit 11 comes only from the identity register, and these are its zero bits"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_filt_tdata[10]", "m_axis_filt_tdata[11]", "m_axis_filt_tdata[12]", "m_axis_filt_tdata[13]", "m_axis_filt_tdata[14]", "m_axis_filt_tdata[15]"]
+reason = "filtered luma is 10 bits wide on a 16-bit bus, whose upper bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "s_axis_luma_tdata[10]", "s_axis_luma_tdata[11]", "s_axis_luma_tdata[12]", "s_axis_luma_tdata[13]", "s_axis_luma_tdata[14]", "s_axis_luma_tdata[15]"]
+reason = "registers are word aligned; an access is taken in its setup phase, since PREADY rises only after it; luma is 10 bits wide on a 16-bit bus"

@@ -8,11 +8,12 @@ for every output pixel from four INT8 features. It is built in ASAP7 for
 partition `kpn_app` and the top `kpn_top` with four kernel banks, 12 SRAMs
 in all.
 
-![kpn_top after placement](doc/images/kpn_top_place.png)
+![kpn_top routed](doc/images/kpn_top_final.png)
 
-The picture is the placed top (`make image-top`, from `flow/pnr/image.py`):
-the four tiles in the corners, the banks beside them, the application in
-the middle and the M7 power straps outside the reserved bands.
+The picture is the routed top (`make final-top`, drawn by
+`flow/pnr/image.py`): the four tiles in the corners, the banks beside them,
+the application in the middle and the M7 power straps outside the reserved
+bands.
 
 ## Status
 
@@ -20,31 +21,34 @@ The RTL, the testbench and the flow to GDS of the partitions are complete
 at full size. Both partitions were rebuilt and signed off in this state:
 `kpn_app` passes (SIGNOFF PASS); `kpn_gen` passes every check but its
 static drop on VSS (1.88% against 1.0%, a missing via row under its
-memory's halo), which stands in `signoff/pending`. The top is being routed
-on these partitions and has no sign-off run yet; a routed top on the tile's earlier views missed
-setup by 203 ps at SS. The RTL is not frozen, since the
-top's remaining setup misses call for RTL changes. Figures come from the
-runs named in [runs/index.rst](runs/index.rst): the partitions from the
-scripts of commit `5d8b2c2`, signed off on the same files (runs/008).
+memory's halo). The top is routed on them with no violation and streamed
+to GDS with the partitions merged; its full sign-off run fails slack
+(setup -203.7 ps at SS, hold -15.3 ps at FF), slew, port skew, its VDD drop
+(2.14% against 2.0%) and the tile's level. Every open item is a row of
+`signoff/pending` with its figure and cause. The RTL is not frozen, since
+the top's setup misses call for RTL changes. Figures come from the runs
+named in [runs/index.rst](runs/index.rst): the partitions from the scripts
+of commit `5d8b2c2` (runs/008), the top from those of `1bceb5c`, signed off
+at `7a9fe74` (runs/009).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +2.1 ps, kpn_gen +13.8 ps; top not signed off | runs/008 |
-| Hold at FF | >= 0 | sign-off: kpn_app +5.4 ps, kpn_gen +6.3 ps; top not signed off | runs/008 |
+| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +2.1 ps, kpn_gen +13.8 ps, kpn_top -203.7 ps | runs/008, runs/009 |
+| Hold at FF | >= 0 | sign-off: kpn_app +5.4 ps, kpn_gen +6.3 ps, kpn_top -15.3 ps; flat -32.5 ps | runs/008, runs/009 |
 | Throughput | 1 pixel per clock within a row (goal 800 a kilo-clock or more) | 1000 pixels a kilo-clock | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
-| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,671, application 24,887; top not counted yet | runs/008 |
+| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,671, application 24,887, top 12,240; about 203,800 in all | runs/008, runs/009 |
 | Outlines | derived | tile 155.95 x 97.20 um, application 64.37 x 205.20 um | runs/008 |
 | SLVT share | at most 28% a level | kpn_gen 11.3%, kpn_app 3.4%, kpn_top 2.3% (placed) | `make check-slvt` |
 | Partition utilization | 52% +/- 2 routed | kpn_app 52.23%, kpn_gen 50.60% | runs/008 |
 | Channels | at most 12 um | 10.82 um | runs/007 |
-| Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | top floorplan of the final partitions |
+| Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | runs/009 |
 | M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | `make check-place-top` |
-| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.52%, kpn_gen 1.88% (VSS, pending); top not run | runs/008 |
-| Power | | kpn_app 33.4 mW, kpn_gen 26.7 mW at TT on the workload | runs/008 |
+| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.52%, kpn_gen 1.88% (VSS), kpn_top 2.14% (VDD); both pending | runs/008, runs/009 |
+| Power | | kpn_app 33.4 mW, kpn_gen 26.7 mW, whole top 184.6 mW at TT on the workload | runs/008, runs/009 |
 | Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | `make test` |
 | Spare cells | 2% of cell area, 30 um | kpn_gen 2.56%, 12.8 um; kpn_app 2.53%, 14.4 um; kpn_top 7.16%, 23.6 um (placed) | `make check-spares` |
-| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen FAIL (ir, pending); kpn_top not run | runs/008 |
+| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen FAIL (ir); kpn_top FAIL (slack, electrical, clocks, ir, structure, levels) | runs/008, runs/009 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
 the period at synthesis, and gives up one pixel per clock (runs/001).
@@ -54,9 +58,11 @@ the period at synthesis, and gives up one pixel per clock (runs/001).
 - kpn_gen: the via row under the memory's halo (IR), which needs a new
   tile layout.
 - kpn_top: setup at SS (the feature credit loop, the partition reset, the
-  preset copies and the stream TVALID inputs), hold at FF, IR and sign-off
-  on the final partitions; then the flat timing and clock checks (`make
-  check-timing`), which have run only on trial inputs.
+  preset copies and the stream TVALID inputs call for RTL changes), repair
+  on global-route wires (slew of die-crossing nets), the tie cells' flavour
+  in the placement's tie repair, a hold stage after routing, its VDD drop,
+  and the flat hold into the application (-32.5 ps at FF in `make
+  check-flat`).
 - `make signoff` is written but has not run from a clean checkout.
 - RTL freeze.
 - The metal-only respin and its XOR.
