@@ -33,7 +33,7 @@ their windows.
 Physical integration
 --------------------
 
-The die is 471.31 x 221.40 um. The streams enter on the west edge, the
+The die is 469.15 x 221.40 um. The streams enter on the west edge, the
 filtered luma leaves on the east edge, and clocks, resets, APB and scan are
 on the north edge. The block routes on M1 to M7. One third of the die width
 is covered by M7 routing blockages over the generator tiles, which hold

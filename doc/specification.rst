@@ -448,7 +448,7 @@ and hold buffers, and its macros, at 52%.
      - between the two tiles of a column
    * - die
      - about 405 x 192
-     - 471.31 x 221.40
+     - 469.15 x 221.40
      - two tiles, two bank columns, the application and the north strip
 
 Partitions route on M1 to M6 with their supply pins on M6. The top routes on
