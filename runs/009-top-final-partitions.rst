@@ -138,6 +138,10 @@ all four sessions:
      - as in function mode
      - -25.4 / -32.5 ps
 
+The slot path (the application's read position to a bank's write enable)
+meets in flat timing: setup +28.4 ps at SS and hold +130.8 ps at FF, from
+``u_app/kernel_read.krd_east_column[0]_reg`` to ``u_bank1.sram.memory/we_in``.
+
 The worst hold paths cross into the application:
 ``u_east_return.kernel[125]_reg`` to ``u_app/kernels.store[6].content[125]``
 (-32.5 ps at FF), which the application's timing view does not show to the
