@@ -29,10 +29,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro supply rails
 # Each macro gets its own M5 straps over its body, tied to its M4 rails below and to
 # the core M6 straps above.
+# The core grid stops half a row inside the placement halo above and below a macro.
+# With the full halo, the core M5 straps ended on the rail at the halo's edge, got no
+# via to it, and left that rail fed from the first strap beside the macro only: the
+# tile's memory, 35 um wide, gave 1.9% of static drop on that one VSS rail.
 set names [lsort -unique [lmap inst [macros] {[$inst getMaster] getName}]]
 if {[llength $names] > 0} {
+  set grid_halo_y [expr {$plan(macro_halo_y) - $plan(row_height) / 2}]
   define_pdn_grid -name macros -macro -cells $names \
-    -halo [list $plan(macro_halo_x) $plan(macro_halo_y) $plan(macro_halo_x) $plan(macro_halo_y)]
+    -halo [list $plan(macro_halo_x) $grid_halo_y $plan(macro_halo_x) $grid_halo_y]
   add_pdn_stripe -grid macros -layer M5 -width $plan(m5_width) -spacing $plan(m5_spacing) \
     -pitch $plan(m5_pitch) -offset $plan(m5_offset)
   add_pdn_connect -grid macros -layers {M4 M5}

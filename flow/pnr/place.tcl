@@ -12,11 +12,23 @@ read_constraints func
 restrict_cells
 
 # Spread the tie cells and buffer the ports
+# The repair works on one master at a time: take each tie master that the netlist
+# holds. Naming the first flavour in the libraries instead left the top's tie-low
+# net, which synthesis built from another flavour, with 244 loads and 16.8 ns of slew.
 progress "ties and port buffers"
-set tie_low [lindex [get_lib_cells */TIELOx1_ASAP7_75t_*] 0]
-set tie_high [lindex [get_lib_cells */TIEHIx1_ASAP7_75t_*] 0]
-repair_tie_fanout -separation 2 [get_lib_pins [get_full_name $tie_low]/L]
-repair_tie_fanout -separation 2 [get_lib_pins [get_full_name $tie_high]/H]
+set tie_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIELOx1_ASAP7_75t_} $master]} {
+    dict set tie_pins $master L
+  } elseif {[regexp {^TIEHIx1_ASAP7_75t_} $master]} {
+    dict set tie_pins $master H
+  }
+}
+dict for {master pin} $tie_pins {
+  puts "Tie repair on $master"
+  repair_tie_fanout -separation 2 [get_lib_pins */$master/$pin]
+}
 buffer_ports
 
 # Place globally, timing driven

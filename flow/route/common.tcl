@@ -87,8 +87,17 @@ proc corner_slack {corner delay} {
   foreach path $paths {
     set total [expr {$total + [get_property $path slack]}]
   }
-  set worst [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1]
-  set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+  # One path comes back for each path group (clk, pclk, ...), not in slack order.
+  set wns ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$wns eq "" || $slack < $wns} {
+      set wns $slack
+    }
+  }
+  if {$wns eq ""} {
+    set wns 0.0
+  }
   return [list $wns $total [llength $paths]]
 }
 
