@@ -77,7 +77,7 @@ and the requirements. Test names are runs of the top-level testbench
        of it removed.
      - medium
      - 2.0% in the top and 1.0% in each partition; M7 bands only over tile
-       interiors; feed points on every third strap, 40 um apart
+       interiors; feed points on straps 32.4 um apart, 40 um apart along each
      - sign-off ``ir`` at each level (not run yet)
    * - R8
      - At 20 multipliers the throughput figure over rows 0 to 7 reads about

@@ -40,7 +40,7 @@ is covered by M7 routing blockages over the generator tiles, which hold
 neither signal nor power, for the NPU buses that pass overhead.
 
 Feed the supply from the NPU's grid onto the block's M7 straps at points
-40 um apart along every third strap. The static drop inside the block is
+40 um apart along a strap, on straps 32.4 um apart across the die. The static drop inside the block is
 specified as 2.0% of the supply in the top and 1.0% in each partition,
 which leaves the rest of the 3% rail budget to the NPU.
 

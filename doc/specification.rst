@@ -456,7 +456,8 @@ M1 to M7. One third of the die width is covered by M7 routing blockages for
 the NPU buses that pass overhead. The bands lie over the tiles' interiors,
 never over a bank column or a partition's edge, and hold neither signal nor
 power. The NPU's grid feeds the top's M7 straps at fixed points, 40 um apart
-along each strap and on every third strap, never on every strap.
+along a strap, on straps 32.4 um apart across the die (every sixth strap of a
+supply), never on every strap.
 
 Static IR drop is limited to 3% of the supply on each rail, shared as 2.0%
 in the top and 1.0% in each partition, because the drops of the levels add.

@@ -22,8 +22,11 @@ add_pdn_stripe -grid core -layer M5 -width $plan(m5_width) -spacing $plan(m5_spa
   -pitch $plan(m5_pitch) -offset $plan(m5_offset)
 add_pdn_stripe -grid core -layer M6 -width $plan(m6_width) -spacing $plan(m6_spacing) \
   -pitch $plan(m6_pitch) -offset $plan(m6_offset)
+# M7 gets two pairs of straps in each pitch of the plan. With one pair, the clock
+# taps in the east lane, which no feed point reaches, dropped 2.14% on VDD, and the
+# kit allows no M7 strap wider than 0.544 um.
 add_pdn_stripe -grid core -layer M7 -width $plan(m7_width) -spacing $plan(m7_spacing) \
-  -pitch $plan(m7_pitch) -offset $plan(m7_offset) -extend_to_boundary
+  -pitch [expr {$plan(m7_pitch) / 2}] -offset $plan(m7_offset) -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -2,10 +2,11 @@
 
 source [file dirname [info script]]/../pnr/setup.tcl
 
-# The NPU's grid comes down on every third M7 strap of each supply, at points 40 um
-# apart along the strap, centred on its length.
+# The NPU's grid comes down on the M7 straps of each supply 32.4 um apart across the
+# die, the first strap included, at points 40 um apart along the strap, centred on
+# its length.
 set feed(layer) M7
-set feed(every) 3
+set feed(across) 32.4
 set feed(pitch) 40.0
 
 read_db $build_dir/final.odb
@@ -37,8 +38,13 @@ proc feed_points {net_name} {
   set straps [supply_straps $net_name $feed(layer)]
   set xs [lsort -integer [dict keys $straps]]
   set points {}
-  for {set index 0} {$index < [llength $xs]} {incr index $feed(every)} {
-    set x [lindex $xs $index]
+  set chosen 0
+  foreach x $xs {
+    set steps [expr {[um [expr {$x - [lindex $xs 0]}]] / $feed(across)}]
+    if {abs($steps - round($steps)) > 1e-3} {
+      continue
+    }
+    incr chosen
     set pieces [dict get $straps $x]
     set low [tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 0}]]
     set high [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 1}]]
@@ -55,8 +61,7 @@ proc feed_points {net_name} {
       }
     }
   }
-  puts [format "Feed points of %s: %d on %d of %d straps" $net_name [llength $points] \
-    [expr {([llength $xs] + $feed(every) - 1) / $feed(every)}] [llength $xs]]
+  puts [format "Feed points of %s: %d on %d of %d straps" $net_name [llength $points] $chosen [llength $xs]]
   return $points
 }
 
@@ -72,7 +77,7 @@ foreach net_name {VDD VSS} {
 set name $::env(SOURCES_FILE)
 set out [open $name w]
 puts $out "# Supply feed points of kpn_top, written by flow/route/top_sources.tcl from the routed"
-puts $out "# database: every third M7 strap of each supply, 40 um apart along it"
+puts $out "# database: M7 straps 32.4 um apart across the die, points 40 um apart along each"
 puts $out ""
 puts $out "\[power\]"
 foreach net_name {VDD VSS} {
