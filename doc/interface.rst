@@ -157,7 +157,7 @@ after the edge that accepted that beat.
 ``s_axis_feat_tready`` is low while the core is in reset and while the
 feature input buffer is full. The buffer holds two beats and drains them in
 order towards the tile that serves the beat's column, which has room for two
-beats beside it. The room that a pixel used is free again one clock after
+beats beside it. The room that a pixel used is free again two clocks after
 the edge at which the tile took it. The buffer fills when that tile holds two
 pixels that it has not taken, for example while its kernel is still waiting
 for a slot.

@@ -36,7 +36,7 @@ module kpn_top (
   // Resets
   logic                core_early_n;
   logic                core_n;
-  logic                partition_n;
+  logic [4:0]          partition_n;
   logic                apb_n;
   logic                core_reset_apb;
   logic                apb_reset_core;
@@ -229,7 +229,7 @@ module kpn_top (
 
   kpn_gen u_gen0 (
     .clk         (clk),
-    .rst_n       (partition_n),
+    .rst_n       (partition_n[0]),
     .feat_valid  (feat_valid[0]),
     .feat_ready  (feat_ready[0]),
     .feat_data   (feat_data[0]),
@@ -251,7 +251,7 @@ module kpn_top (
 
   kpn_gen u_gen1 (
     .clk         (clk),
-    .rst_n       (partition_n),
+    .rst_n       (partition_n[1]),
     .feat_valid  (feat_valid[1]),
     .feat_ready  (feat_ready[1]),
     .feat_data   (feat_data[1]),
@@ -273,7 +273,7 @@ module kpn_top (
 
   kpn_gen u_gen2 (
     .clk         (clk),
-    .rst_n       (partition_n),
+    .rst_n       (partition_n[2]),
     .feat_valid  (feat_valid[2]),
     .feat_ready  (feat_ready[2]),
     .feat_data   (feat_data[2]),
@@ -295,7 +295,7 @@ module kpn_top (
 
   kpn_gen u_gen3 (
     .clk         (clk),
-    .rst_n       (partition_n),
+    .rst_n       (partition_n[3]),
     .feat_valid  (feat_valid[3]),
     .feat_ready  (feat_ready[3]),
     .feat_data   (feat_data[3]),
@@ -425,7 +425,7 @@ module kpn_top (
 
   kpn_app u_app (
     .clk                   (clk),
-    .rst_n                 (partition_n),
+    .rst_n                 (partition_n[4]),
     .cfg_width             (cfg_width),
     .cfg_height            (cfg_height),
     .luma_valid            (luma_valid),

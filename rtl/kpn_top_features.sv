@@ -25,13 +25,18 @@ module kpn_top_features (
   logic [9:0]       column;
   logic [11:0]      row;
   logic [1:0]       phase;
-  logic [9:0]       frame_width;
-  logic [11:0]      frame_height;
+  logic             accepted;
+  logic             column_end;
+  logic             row_end;
+  logic [9:0]       next_column;
+  logic [11:0]      next_row;
+  logic [1:0]       next_phase;
+  logic [9:0]       frame_last_column;
+  logic [11:0]      frame_last_row;
   logic [3:0]       frame_preset;
   logic             accept;
   logic             origin;
   logic             last_column;
-  logic             last_row;
   logic [3:0]       pixel_preset;
 
   logic [1:0][31:0] entry_data;
@@ -48,19 +53,34 @@ module kpn_top_features (
   logic [9:0]       head_column;
   logic [3:0]       head_preset;
   logic [3:0]       free;
-  logic [3:0]       taken;
-  logic [3:0]       send;
-  logic [31:0]      transit_data;
-  logic [1:0]       transit_phase;
-  logic [9:0]       transit_column;
-  logic [3:0]       transit_preset;
 
   assign accept = s_tvalid & s_tready;
 
-  // Locate the presented beat in the frame
-  assign origin = column == 10'd0 && row == 12'd0;
-  assign last_column = column == frame_width - 10'd1;
-  assign last_row = row == frame_height - 12'd1;
+  // Locate the presented beat in the frame. The position registers lag the
+  // stream by one clock and catch up through the registered accept, which
+  // keeps TVALID off their carry chains.
+  assign column_end = column == frame_last_column;
+  assign row_end = row == frame_last_row;
+
+  always_comb begin
+    next_column = column;
+    next_row = row;
+    next_phase = phase;
+    if (accepted) begin
+      if (column_end) begin
+        next_column = 10'd0;
+        next_row = row_end ? 12'd0 : row + 12'd1;
+        next_phase = phase + 2'd1;
+      end else begin
+        next_column = column + 10'd1;
+      end
+    end
+  end
+
+  // Decode the presented beat from the registered position, one compare
+  // deep. A step never wraps a counter, and no frame is one column wide.
+  assign origin = accepted ? column_end & row_end : column == 10'd0 && row == 12'd0;
+  assign last_column = accepted ? column + 10'd1 == frame_last_column : column_end;
   assign pixel_preset = origin ? preset : frame_preset;
 
   // Take the frame settings in every cycle at the origin. The last load is at
@@ -69,12 +89,12 @@ module kpn_top_features (
   // origin, since no frame is narrower than 8 columns.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_width <= 10'd960;
-      frame_height <= 12'd2160;
+      frame_last_column <= 10'd959;
+      frame_last_row <= 12'd2159;
       frame_preset <= 4'd0;
     end else if (origin) begin
-      frame_width <= width;
-      frame_height <= height;
+      frame_last_column <= width - 10'd1;
+      frame_last_row <= height - 12'd1;
       frame_preset <= preset;
     end
   end
@@ -82,17 +102,15 @@ module kpn_top_features (
   // Advance the position and the row phase
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      accepted <= 1'b0;
       column <= 10'd0;
       row <= 12'd0;
       phase <= 2'd0;
-    end else if (accept) begin
-      if (last_column) begin
-        column <= 10'd0;
-        row <= last_row ? 12'd0 : row + 12'd1;
-        phase <= phase + 2'd1;
-      end else begin
-        column <= column + 10'd1;
-      end
+    end else begin
+      accepted <= accept;
+      column <= next_column;
+      row <= next_row;
+      phase <= next_phase;
     end
   end
 
@@ -110,8 +128,8 @@ module kpn_top_features (
   always_ff @(posedge clk) begin
     if (s_tready) begin
       entry_data[write_pointer] <= s_tdata;
-      entry_phase[write_pointer] <= phase;
-      entry_column[write_pointer] <= column;
+      entry_phase[write_pointer] <= next_phase;
+      entry_column[write_pointer] <= next_column;
       entry_preset[write_pointer] <= pixel_preset;
     end
   end
@@ -143,23 +161,42 @@ module kpn_top_features (
     s_tready <= rst_early_n & count_next != 2'd2;
   end
 
-  // Stage the drained beat beside the buffer
-  always_ff @(posedge clk) begin
-    transit_data <= head_data;
-    transit_phase <= head_phase;
-    transit_column <= head_column;
-    transit_preset <= head_preset;
+  // Stage the drained beat and its strobe once for the west tiles (0 and 2)
+  // and once for the east tiles (1 and 3), so that no copy drives both sides
+  // of the die. Keep synthesis from merging the two.
+  for (genvar s = 0; s < 2; s++) begin : side
+    (* keep *) logic        drained;
+    (* keep *) logic [31:0] transit_data;
+    (* keep *) logic [1:0]  transit_phase;
+    (* keep *) logic [9:0]  transit_column;
+    (* keep *) logic [3:0]  transit_preset;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        drained <= 1'b0;
+      else
+        drained <= drain;
+    end
+
+    always_ff @(posedge clk) begin
+      transit_data <= head_data;
+      transit_phase <= head_phase;
+      transit_column <= head_column;
+      transit_preset <= head_preset;
+    end
   end
 
   // Hand each beat to the tile of its column through a register and a skid
-  // register beside that tile. The buffer sees only flops of the tile side,
-  // and the tile side only the send strobe and the staged beat, so no path
-  // goes from a corner to the buffer and back in one clock. A take reaches
-  // the buffer one clock late, so a tile has room for two beats in flight,
-  // which keeps two beats in a row for the same tile (at the end of a row
-  // whose width is not a multiple of 4) from stalling the stream.
+  // register beside that tile. Only the staged beat with its strobe and the
+  // take count run between the buffer and a tile, each from a flop. A
+  // take frees its room two clocks after the tile took the beat, so a tile
+  // has room for two beats in flight, which keeps two beats in a row for the
+  // same tile (at the end of a row whose width is not a multiple of 4) from
+  // stalling the stream.
   for (genvar t = 0; t < 4; t++) begin : tile
-    logic [1:0]  in_flight;
+    logic [1:0]  sent_count;
+    logic [1:0]  taken_count;
+    logic [1:0]  taken_seen;
     logic        skid_valid;
     logic        register_free;
     logic        register_load;
@@ -174,36 +211,52 @@ module kpn_top_features (
     logic [1:0]  skid_phase;
     logic [9:0]  skid_column;
     logic [3:0]  skid_preset;
+    logic [31:0] transit_data;
+    logic [1:0]  transit_phase;
+    logic [9:0]  transit_column;
+    logic [3:0]  transit_preset;
+    logic        send;
 
-    // Count the beats sent and not yet seen taken
-    assign free[t] = in_flight != 2'd2 || taken[t];
+    assign transit_data = side[t % 2].transit_data;
+    assign transit_phase = side[t % 2].transit_phase;
+    assign transit_column = side[t % 2].transit_column;
+    assign transit_preset = side[t % 2].transit_preset;
+
+    // Count the beats sent beside the buffer and the beats taken beside the
+    // tile, both modulo 4. The buffer reads the take count through a register
+    // of its own, and the tile's side decodes its beats from the staged
+    // strobe and column, so the send count and its loop through the drain
+    // share no net with the tile's side.
+    assign free[t] = sent_count - taken_seen != 2'd2;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        in_flight <= 2'd0;
-        send[t] <= 1'b0;
+        sent_count <= 2'd0;
+        taken_seen <= 2'd0;
       end else begin
-        in_flight <= in_flight + {1'b0, drain && head_column[1:0] == t} - {1'b0, taken[t]};
-        send[t] <= drain && head_column[1:0] == t;
+        sent_count <= sent_count + {1'b0, drain && head_column[1:0] == t};
+        taken_seen <= taken_count;
       end
     end
+
+    assign send = side[t % 2].drained && transit_column[1:0] == t;
 
     // Fill the register from the skid register first, else from the staged
     // beat, and park a sent beat in the skid register while the tile holds
     // the register
     assign register_free = ~feat_valid[t] | feat_ready[t];
-    assign register_load = register_free & (skid_valid | send[t]);
-    assign skid_load = send[t] & (~register_free | skid_valid);
+    assign register_load = register_free & (skid_valid | send);
+    assign skid_load = send & (~register_free | skid_valid);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         feat_valid[t] <= 1'b0;
         skid_valid <= 1'b0;
-        taken[t] <= 1'b0;
+        taken_count <= 2'd0;
       end else begin
         feat_valid[t] <= register_load | ~register_free;
         skid_valid <= skid_load | skid_valid & ~register_free;
-        taken[t] <= feat_valid[t] & feat_ready[t];
+        taken_count <= taken_count + {1'b0, feat_valid[t] & feat_ready[t]};
       end
     end
 

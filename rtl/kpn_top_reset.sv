@@ -1,17 +1,18 @@
 // Reset synchronizers and reset-state crossings
 
 module kpn_top_reset (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic pclk,
-  input  logic presetn,
-  input  logic scan_mode,
-  output logic core_early_n,
-  output logic core_n,
-  output logic partition_n,
-  output logic apb_n,
-  output logic core_reset_apb,
-  output logic apb_reset_core
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       pclk,
+  input  logic       presetn,
+  input  logic       scan_mode,
+  output logic       core_early_n,
+  (* keep *)
+  output logic       core_n,
+  output logic [4:0] partition_n,
+  output logic       apb_n,
+  output logic       core_reset_apb,
+  output logic       apb_reset_core
 );
 
   logic core_sync_n;
@@ -31,10 +32,22 @@ module kpn_top_reset (
   // Bypass the synchronizers with the pins in test mode
   assign core_early_n = scan_mode ? rst_n : core_sync_n;
 
-  // Register the top and partition copies one clock after the early reset
+  // Register the top's copy one clock after the early reset. It is kept
+  // apart from the partition copies below, which have the same input.
   always_ff @(posedge clk) begin
     core_n <= core_early_n;
-    partition_n <= core_early_n;
+  end
+
+  // Give each partition a copy of its own, since one flop cannot reach the
+  // four corners within a clock
+  for (genvar p = 0; p < 5; p++) begin : partition
+    (* keep *) logic copy_n;
+
+    always_ff @(posedge clk) begin
+      copy_n <= core_early_n;
+    end
+
+    assign partition_n[p] = copy_n;
   end
 
   // Synchronize the APB reset

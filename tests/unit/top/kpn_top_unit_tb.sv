@@ -72,7 +72,7 @@ module kpn_top_unit_tb;
   // Internal connections
   logic        core_early_n;
   logic        core_n;
-  logic        partition_n;
+  logic [4:0]  partition_n;
   logic        apb_n;
   logic        core_reset_apb;
   logic        apb_reset_core;
@@ -317,7 +317,7 @@ module kpn_top_unit_tb;
   always @(negedge clk) begin
     if (started && !core_n && (luma_tready || feat_tready))
       fail("stream TREADY high in a cycle whose edge resets the top logic");
-    if (started && partition_n !== core_n)
+    if (started && partition_n !== {5{core_n}})
       fail("partition reset differs from the top reset");
   end
 
