@@ -35,7 +35,7 @@ $(call route_stage,$(1),final,$(BUILD)/$(1)/tune.odb,$(call pnr_sdc,$(1)))
 $(BUILD)/$(1)/eco.spef: $(BUILD)/$(1)/eco.odb
 	@test -f $$@
 
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
 	@test -f $$@
 
 $$(eval $$(call content_key,$(BUILD)/$(1)/gds.key,$(BUILD)/$(1)/final.def $(ROUTE_DIR)/stream.py))
@@ -73,7 +73,7 @@ $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 define routed_view_rules
 VIEW_SOURCE_$(1) ?= $$(if $$(wildcard $(BUILD)/$(1)/final.odb),final,place)
 ifeq ($$(VIEW_SOURCE_$(1)),final)
-$(foreach corner,ss tt ff,$$(eval $$(call content_key,$(BUILD)/$(1)/abstract_routed_$(corner).key,$(BUILD)/$(1)/final.odb $(ROUTE_COMMON) $(PNR_LEVEL_FILES_$(1)) $(ROUTE_DIR)/abstract.tcl $(call pnr_sdc,$(1)),$(PNR_SETTINGS))))
+$(foreach corner,ss tt ff,$$(eval $$(call content_key,$(BUILD)/$(1)/abstract_routed_$(corner).key,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(ROUTE_COMMON) $(PNR_LEVEL_FILES_$(1)) $(ROUTE_DIR)/abstract.tcl $(call pnr_sdc,$(1)),$(PNR_SETTINGS))))
 $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_tt.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/abstract_routed_%.key
 	@mkdir -p $$(@D)
 	@echo "abstract: $(1) $$* from the routed database, log in $(BUILD)/$(1)/abstract_$$*.log"

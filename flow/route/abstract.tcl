@@ -17,7 +17,12 @@ read_constraints func
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Time on the final stage's extracted wires
+# extract_parasitics alone leaves the timer without wires: views written that way
+# gave the application's FIFO registers 94 ps of insertion at FF, against 148 ps in
+# the flat session, and hid 32 ps of hold from the top.
+read_spef $build_dir/final.spef
 
 # Write the timing model, and the LEF once
 file mkdir $build_dir/abstract
