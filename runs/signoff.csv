@@ -1,17 +1,17 @@
 name,figure,value
 kpn_app,bench_pixels_per_kclock,1000
-kpn_app,cell_area_um2,3732
+kpn_app,cell_area_um2,3759.37
 kpn_app,core_area_um2,12630.7
 kpn_app,die_area_um2,13208.3
 kpn_app,excepted_endpoints,0
 kpn_app,exceptions,2
-kpn_app,hold_slack_ns,0.00542
+kpn_app,hold_slack_ns,0.006951
 kpn_app,period_ns,0.8417
-kpn_app,power_mw,33.3954
-kpn_app,setup_slack_ns,0.002108
+kpn_app,power_mw,33.586
+kpn_app,setup_slack_ns,0.005429
 kpn_app,synth_cells,20245
 kpn_app,timed_endpoints,16528
-kpn_app,wire_length_um,122526
+kpn_app,wire_length_um,122405
 kpn_gen,bench_pixels_per_kclock,1000
 kpn_gen,cell_area_um2,5794.03
 kpn_gen,core_area_um2,14616.4
