@@ -21,13 +21,18 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key
 endef
 
 # Stages
-# Routing, repair and the final stage reuse the partitions' scripts, which the keys
-# therefore name too.
+# The repair on global-route wires, routing, threshold repair and the final stage
+# reuse the partitions' scripts, which the keys therefore name too.
 $(eval $(call top_stage,cts,$(TOP_DIR)/place.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/top_balance.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,trunk,$(TOP_DIR)/cts.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/top_balance.tcl $(call pnr_sdc,$(TOP))))
-$(eval $(call top_stage,route,$(TOP_DIR)/trunk.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/route.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,global,$(TOP_DIR)/trunk.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/route.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,route,$(TOP_DIR)/global.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,eco,$(TOP_DIR)/route.odb $(top_block_views),$(ROUTE_DIR)/eco.tcl $(call pnr_sdc,$(TOP))))
-$(eval $(call top_stage,final,$(TOP_DIR)/eco.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/final.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,hold,$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef $(top_block_views),$(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,final,$(TOP_DIR)/hold.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/final.tcl $(call pnr_sdc,$(TOP))))
+
+$(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb
+	@test -f $@
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 	@test -f $@
@@ -55,11 +60,13 @@ $(TOP_SOURCES): $(TOP_DIR)/final.odb $(ROUTE_DIR)/top_sources.tcl
 	  >$(TOP_DIR)/sources.log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/sources.log | tail -5; exit 1; }
 	@grep "^Feed points" $(TOP_DIR)/sources.log
 
-.PHONY: cts-top trunk-top route-top eco-top final-top sources-top signoff-top
+.PHONY: cts-top trunk-top global-top route-top eco-top hold-top final-top sources-top signoff-top
 cts-top: $(TOP_DIR)/cts.odb
 trunk-top: $(TOP_DIR)/trunk.odb
+global-top: $(TOP_DIR)/global.odb
 route-top: $(TOP_DIR)/route.odb
 eco-top: $(TOP_DIR)/eco.odb
+hold-top: $(TOP_DIR)/hold.odb
 final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.png
 sources-top: $(TOP_SOURCES)
 

@@ -32,15 +32,21 @@ set channel_to [expr {($plan(core_margin) + $plan(tile_height) + $plan(channel) 
 proc tile_scan {tile} {
   return [concat [bus scan_in 10 [expr {10 * $tile}]] [bus scan_out 10 [expr {10 * $tile}]]]
 }
+#
+# A tile's scan ports stand above the strip of that tile outside its M7 band, where
+# the wires can run straight down to the tile's scan pins in the channel. Over the
+# band they had to go round it, and missed setup by up to 190 ps at global route.
 set setting(pins) [list \
   west $channel_from $channel_to [concat s_axis_luma_tvalid s_axis_luma_tready s_axis_luma_tlast s_axis_luma_tuser [bus s_axis_luma_tdata 16] \
     s_axis_feat_tvalid s_axis_feat_tready s_axis_feat_tlast s_axis_feat_tuser [bus s_axis_feat_tdata 32]] \
   east $channel_from $channel_to [concat m_axis_filt_tvalid m_axis_filt_tlast m_axis_filt_tuser [bus m_axis_filt_tdata 16]] \
-  north 0.03 0.30 [concat [tile_scan 0] [tile_scan 2] apb_psel apb_penable apb_pwrite [bus apb_paddr 12]] \
-  north 0.30 0.42 [concat [bus apb_pwdata 32] [bus apb_prdata 32] apb_pready apb_pslverr pclk presetn] \
+  north 0.03 0.25 [concat apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] [bus apb_prdata 32] \
+    apb_pready apb_pslverr pclk presetn] \
+  north 0.26 0.33 [concat [tile_scan 0] [tile_scan 2]] \
+  north 0.36 0.45 [concat [bus scan_in 8 40] [bus scan_out 8 40]] \
   north 0.47 0.53 [concat rst_n clk scan_en scan_mode] \
-  north 0.58 0.70 [concat [bus scan_in 8 40] [bus scan_out 8 40] [bus scan_in 6 48] [bus scan_out 6 48]] \
-  north 0.70 0.97 [concat [tile_scan 1] [tile_scan 3]] \
+  north 0.55 0.64 [concat [bus scan_in 6 48] [bus scan_out 6 48]] \
+  north 0.67 0.74 [concat [tile_scan 1] [tile_scan 3]] \
 ]
 
 # Spare cells
@@ -58,4 +64,98 @@ set setting(spare_focus) {
 rename detailed_placement default_detailed_placement
 proc detailed_placement {args} {
   default_detailed_placement -max_displacement {2000 400} {*}$args
+}
+
+# Register blocks
+# A few groups of registers are held in place during global placement, so that the
+# logic between them follows:
+# - features: each tile's credit count, the register of its take count and the drain
+#   strobes stand beside the feature buffer, between the west banks at the height of
+#   the channel, because the count and its compare close a loop through the drain in
+#   one clock. Left to the placer, tile 3's count went beside tile 3 with its take
+#   register, and the loop missed setup by 421 ps on global-route wires.
+# - luma: the luma stage's registers stand at the west port. TVALID selects their
+#   next state, and the placer had moved them to the north strip, 300 um from the
+#   port, which missed the 380 ps input budget by 62 ps after the tree.
+set setting(register_blocks) {
+  features {^u_features\.(tile\[[0-9]\]\.(sent_count|taken_seen)|side\[[0-9]\]\.drained|read_pointer|write_pointer|count)} gap
+  luma {^u_luma\.} port
+}
+
+proc hold_register_block {name pattern place} {
+  global plan
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend held $inst
+    }
+  }
+  if {[llength $held] == 0} {
+    error "no register of block $name matches $pattern"
+  }
+
+  # Find the channel between the west tiles and the gap between the west banks
+  set west_edge -inf
+  set south_top -inf
+  set north_bottom inf
+  set application_x ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    switch [$master getName] {
+      kpn_app { set application_x [$box xMin] }
+      kpn_gen {
+        if {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]} {
+          set west_edge [expr {max($west_edge, [$box xMax])}]
+          if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
+            set south_top [expr {max($south_top, [$box yMax])}]
+          } else {
+            set north_bottom [expr {min($north_bottom, [$box yMin])}]
+          }
+        }
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  switch $place {
+    gap { set x0 [expr {int(($west_edge + $application_x) / 2)}] }
+    port { set x0 [expr {[$core xMin] + round(4.0 * $dbu)}] }
+  }
+  set y0 [expr {int(($south_top + $north_bottom) / 2) - round(2.0 * $dbu)}]
+
+  # Set the registers on every second row, eight to a row
+  set site [expr {round($plan(site_width) * $dbu)}]
+  set row [expr {round($plan(row_height) * $dbu)}]
+  set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site) * $site}]
+  set y0 [expr {[$core yMin] + (($y0 - [$core yMin]) / $row) * $row}]
+  set per_row 8
+  set index 0
+  foreach inst $held {
+    set width [[$inst getMaster] getWidth]
+    set step [expr {(($width + $site - 1) / $site + 2) * $site}]
+    $inst setLocation [expr {$x0 + ($index % $per_row) * $step}] [expr {$y0 + ($index / $per_row) * 2 * $row}]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "Register block %s: %d registers from (%.3f, %.3f)" $name [llength $held] \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+  return $held
+}
+
+rename global_placement default_global_placement
+proc global_placement {args} {
+  global setting
+  set held {}
+  foreach {name pattern place} $setting(register_blocks) {
+    lappend held {*}[hold_register_block $name $pattern $place]
+  }
+  default_global_placement {*}$args
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }

@@ -321,12 +321,14 @@ report_stage $build_dir/cts_tree.rpt
 # Repair setup, then hold at both corners
 # The top repairs hold only here, so its margin covers what the trunk's second
 # balance and routing take away: the first routed top lost 11 to 15 ps at FF on
-# short scan paths between taps.
+# short scan paths between taps. With the staging registers of the present RTL,
+# 1,401 endpoints (most of them scan inputs) took more buffers than a fifth of
+# the cells, so the cap is raised.
 set tree(hold_margin) 15
 progress "repair setup"
 repair_timing -setup -setup_margin $tree(setup_margin) -repair_tns 100
 progress "repair hold"
-repair_timing -hold -hold_margin $tree(hold_margin) -max_buffer_percent 20
+repair_timing -hold -hold_margin $tree(hold_margin) -max_buffer_percent 35
 
 # Legalize
 progress "detailed placement"

@@ -1,35 +1,18 @@
 # Routing of the top
 
-# The partitions' routing stage serves but for its repair on global-route wires. At
-# the top, setup repair on those wires had not finished its first iteration after
-# 12 minutes, so the repair is left to the ECO stage. The top's settings give M7 as
-# the top layer, and the M7 bands over the tiles are obstructions in the database,
-# which both routers keep clear of signal wires. The trunk comes balanced on
-# global-route wires from the stage before.
+# The partitions' routing stage serves but for its repair on global-route wires,
+# which the stage before did at the top. The top's settings give M7 as the top
+# layer, and the M7 bands over the tiles are obstructions in the database, which
+# both routers keep clear of signal wires. The trunk comes balanced on global-route
+# wires from the trunk stage.
 source [file dirname [info script]]/common.tcl
-
-# Take the input-buffer pull from the partitions' stage
-set command ""
-foreach line [split [file_text $route_dir/route.tcl] \n] {
-  append command $line \n
-  if {[info complete $command]} {
-    if {[regexp {^proc pull_input_buffers } $command]} {
-      eval $command
-    }
-    set command ""
-  }
-}
 
 stage_begin route
 
-read_db $build_dir/trunk.odb
+read_db $build_dir/global.odb
 read_corners $route_corners
 read_tree_constraints
 restrict_cells
-
-puts "Moved [pull_input_buffers 10] input buffers to their ports"
-detailed_placement
-check_placement -verbose
 
 # Routing layers and reserves
 set_routing_layers -signal M2-$setting(max_layer) -clock M4-$setting(max_layer)
@@ -45,8 +28,8 @@ source $route_dir/top_common.tcl
 report_stage $build_dir/route_global.rpt
 
 # Report the balance on global-route wires
-# Hold is not repaired here either: on these wires the repair had added about 80
-# buffers after 35 minutes.
+# Hold is left to the stage after the repair on extracted wires: on these wires
+# the repair had added about 80 buffers after 35 minutes.
 report_partition_arrival $build_dir/route_global_partitions.rpt
 
 # Route in detail
