@@ -36,16 +36,19 @@ proc tile_scan {tile} {
 # A tile's scan ports stand above the strip of that tile outside its M7 band, where
 # the wires can run straight down to the tile's scan pins in the channel. Over the
 # band they had to go round it, and missed setup by up to 190 ps at global route.
+# APB stands above the west lane, so that the register file sits at the head of the
+# lane: with APB over the band, its configuration nets to the channel had no way
+# down, and global routing overflowed over the application.
 set setting(pins) [list \
   west $channel_from $channel_to [concat s_axis_luma_tvalid s_axis_luma_tready s_axis_luma_tlast s_axis_luma_tuser [bus s_axis_luma_tdata 16] \
     s_axis_feat_tvalid s_axis_feat_tready s_axis_feat_tlast s_axis_feat_tuser [bus s_axis_feat_tdata 32]] \
   east $channel_from $channel_to [concat m_axis_filt_tvalid m_axis_filt_tlast m_axis_filt_tuser [bus m_axis_filt_tdata 16]] \
-  north 0.03 0.25 [concat apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] [bus apb_prdata 32] \
-    apb_pready apb_pslverr pclk presetn] \
   north 0.26 0.33 [concat [tile_scan 0] [tile_scan 2]] \
-  north 0.36 0.45 [concat [bus scan_in 8 40] [bus scan_out 8 40]] \
+  north 0.34 0.46 [concat apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] [bus apb_prdata 32] \
+    apb_pready apb_pslverr pclk presetn] \
   north 0.47 0.53 [concat rst_n clk scan_en scan_mode] \
-  north 0.55 0.64 [concat [bus scan_in 6 48] [bus scan_out 6 48]] \
+  north 0.54 0.57 [concat [bus scan_in 8 40] [bus scan_out 8 40]] \
+  north 0.58 0.65 [concat [bus scan_in 6 48] [bus scan_out 6 48]] \
   north 0.67 0.74 [concat [tile_scan 1] [tile_scan 3]] \
 ]
 
