@@ -180,6 +180,26 @@ standard cells without taps and macros.
      - 0
      - 1,735.5
      - :doc:`009-top-final-partitions`
+   * - route-gen-4
+     - kpn_gen
+     - rebuilt from the grid, sign-off
+     - +13.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 5,788.5
+     - :doc:`010-partitions-grid-views`
+   * - route-app-4
+     - kpn_app
+     - rebuilt from the grid, sign-off
+     - +5.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,759.4
+     - :doc:`010-partitions-grid-views`
 
 Testbench and mutants
 ---------------------

@@ -13,18 +13,18 @@ kpn_app,synth_cells,20245
 kpn_app,timed_endpoints,16528
 kpn_app,wire_length_um,122405
 kpn_gen,bench_pixels_per_kclock,1000
-kpn_gen,cell_area_um2,5794.03
+kpn_gen,cell_area_um2,5788.52
 kpn_gen,core_area_um2,14616.4
 kpn_gen,die_area_um2,15158.5
 kpn_gen,excepted_endpoints,0
 kpn_gen,exceptions,2
-kpn_gen,hold_slack_ns,0.006341
+kpn_gen,hold_slack_ns,0.007387
 kpn_gen,period_ns,0.8417
-kpn_gen,power_mw,26.6536
-kpn_gen,setup_slack_ns,0.01377
+kpn_gen,power_mw,26.6077
+kpn_gen,setup_slack_ns,0.013496
 kpn_gen,synth_cells,36113
 kpn_gen,timed_endpoints,20972
-kpn_gen,wire_length_um,186868
+kpn_gen,wire_length_um,187259
 kpn_top,bench_pixels_per_kclock,1000
 kpn_top,cell_area_um2,1735.5
 kpn_top,core_area_um2,102383

@@ -70,19 +70,18 @@ proc detailed_placement {args} {
 }
 
 # Register blocks
-# A few groups of registers are held in place during global placement, so that the
-# logic between them follows:
+# Groups of registers are held in place during global placement, so that the logic
+# between them follows:
 # - features: each tile's credit count, the register of its take count and the drain
 #   strobes stand beside the feature buffer, between the west banks at the height of
 #   the channel, because the count and its compare close a loop through the drain in
 #   one clock. Left to the placer, tile 3's count went beside tile 3 with its take
 #   register, and the loop missed setup by 421 ps on global-route wires.
-# - luma: the luma stage's registers stand at the west port. TVALID selects their
-#   next state, and the placer had moved them to the north strip, 300 um from the
-#   port, which missed the 380 ps input budget by 62 ps after the tree.
+# A block of the luma stage's registers at the west port was tried too. It crowded
+# the channel's mouth, and the feature buffer's paths there missed setup by 733 ps
+# on global-route wires.
 set setting(register_blocks) {
   features {^u_features\.(tile\[[0-9]\]\.(sent_count|taken_seen)|side\[[0-9]\]\.drained|read_pointer|write_pointer|count)} gap
-  luma {^u_luma\.} port
 }
 
 proc hold_register_block {name pattern place} {
