@@ -15,7 +15,7 @@ $$(eval $$(call content_key,$(TOP_DIR)/$(1).key,$(2) $(ROUTE_COMMON) $(PNR_LEVEL
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key
 	@echo "$(1): $(TOP), log in $(TOP_DIR)/$(1).log"
-	@$(call PNR_ENV,$(TOP)) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/top_$(1).tcl \
+	@$(call PNR_ENV,$(TOP)) ROUTE_THREADS=$(ROUTE_THREADS) TOP_FINAL_INPUT=$(TOP_FINAL_INPUT) $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/top_$(1).tcl \
 	  >$(TOP_DIR)/$(1).log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/$(1).log | tail -5; exit 1; }
 	@grep -h "^== $(1) runtime" $(TOP_DIR)/$(1).log
 endef
@@ -29,7 +29,9 @@ $(eval $(call top_stage,global,$(TOP_DIR)/trunk.odb $(top_block_views),$(ROUTE_D
 $(eval $(call top_stage,route,$(TOP_DIR)/global.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,eco,$(TOP_DIR)/route.odb $(top_block_views),$(ROUTE_DIR)/eco.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,hold,$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef $(top_block_views),$(call pnr_sdc,$(TOP))))
-$(eval $(call top_stage,final,$(TOP_DIR)/hold.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/final.tcl $(call pnr_sdc,$(TOP))))
+# TOP_FINAL_INPUT=eco leaves the hold stage out, for a run that must end sooner.
+TOP_FINAL_INPUT ?= hold
+$(eval $(call top_stage,final,$(TOP_DIR)/$(TOP_FINAL_INPUT).odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/final.tcl $(call pnr_sdc,$(TOP))))
 
 $(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb
 	@test -f $@
