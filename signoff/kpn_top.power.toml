@@ -1,5 +1,5 @@
 # Supply feed points of kpn_top, written by flow/route/top_sources.tcl from the routed
-# database: every third M7 strap of each supply, 40 um apart along it
+# database: M7 straps 32.4 um apart across the die, points 40 um apart along each
 
 [power]
 sources.VDD = [
