@@ -200,6 +200,16 @@ standard cells without taps and macros.
      - 0
      - 3,759.4
      - :doc:`010-partitions-grid-views`
+   * - route-top-3
+     - kpn_top
+     - new RTL, mended views, ECO, sign-off
+     - -161.5
+     - -7,330.5
+     - -3.3
+     - 0
+     - 0
+     - 1,780.7
+     - :doc:`011-top-new-rtl`
 
 Testbench and mutants
 ---------------------
