@@ -111,8 +111,13 @@ gate-level simulation, power, coverage, macros, mutants and LVS pass.
        lane (273.9, 85.1); VSS 1.66%. The lane's rows between the
        application and bank 3 have one M5 strap pair and no feed point, so
        the doubled M7 did not lower the drop there
-   * - drc, levels
-     - running when this record was written
+   * - levels
+     - only the stale row for the tile's drop, which now passes
+
+DRC of the merged GDS passes (46 minutes of the run) and LVS passes.
+The verdict::
+
+  SIGNOFF FAIL kpn_top (not signed off): 24 passed; failed: slack, clocks, electrical, levels; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 Flat timing
 -----------

@@ -47,7 +47,7 @@ registered stream flags that the feature stage already has.
 | Power | | kpn_app 33.6 mW, kpn_gen 26.6 mW, whole top 184.6 mW (runs/009) at TT on the workload | runs/010, runs/009 |
 | Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | `make test` |
 | Spare cells | 2% of cell area, 30 um | kpn_gen 2.56%, 12.8 um; kpn_app 2.53%, 14.4 um; kpn_top 7.16%, 23.6 um (placed) | `make check-spares` |
-| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen PASS; kpn_top FAIL (slack, electrical, ir) | runs/010, runs/011 |
+| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen PASS; kpn_top FAIL (slack, electrical, ir; DRC and LVS pass) | runs/010, runs/011 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
 the period at synthesis, and gives up one pixel per clock (runs/001).
