@@ -26,7 +26,8 @@ the views are mended. The top was rebuilt on them from the RTL of commit
 `2d675cd` and the scripts of commit `9f0ad5e`, without its new hold stage,
 routed with no violation and signed off in full (runs/011): it fails
 setup on the luma stream's TVALID (-161.5 ps at SS), slew on die-crossing
-nets and small hold misses. Every open item is a row of `signoff/pending`
+nets, small hold misses and its VDD drop in the east lane (2.16%); DRC
+and LVS pass. Every open item is a row of `signoff/pending`
 with its figure and cause. The RTL is not frozen: the luma stage needs the
 registered stream flags that the feature stage already has.
 
