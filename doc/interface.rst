@@ -365,8 +365,8 @@ The top issues ``pw_valid`` at most once in 8 clocks.
    * - ``cfg_width``, ``cfg_height``
      - in
      - 10, 12
-     - W and H of the luma frame in progress; they change only with a
-       ``luma_sof`` beat
+     - W and H of the luma frame, valid with its ``luma_sof`` beat. Between
+       two frames they follow the registers.
    * - ``luma_valid``, ``luma_data``
      - in
      - 1, 10

@@ -36,8 +36,9 @@ module kpn_top_features (
   logic [3:0]       frame_preset;
   logic             accept;
   logic             origin;
-  logic             last_column;
   logic [3:0]       pixel_preset;
+  logic             beat_first;
+  logic             beat_last;
 
   logic [1:0][31:0] entry_data;
   logic [1:0][1:0]  entry_phase;
@@ -80,7 +81,6 @@ module kpn_top_features (
   // Decode the presented beat from the registered position, one compare
   // deep. A step never wraps a counter, and no frame is one column wide.
   assign origin = accepted ? column_end & row_end : column == 10'd0 && row == 12'd0;
-  assign last_column = accepted ? column + 10'd1 == frame_last_column : column_end;
   assign pixel_preset = origin ? preset : frame_preset;
 
   // Take the frame settings in every cycle at the origin. The last load is at
@@ -114,11 +114,20 @@ module kpn_top_features (
     end
   end
 
+  // Register the accepted beat's TUSER and TLAST, and check its framing one
+  // clock after the accept, when the position registers hold the position
+  // of that beat. Comparing at the accept put TLAST into a compare behind
+  // the decode of the presented beat.
+  always_ff @(posedge clk) begin
+    beat_first <= s_tuser;
+    beat_last <= s_tlast;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       framing_error <= 1'b0;
     else
-      framing_error <= accept & (s_tuser != origin || s_tlast != last_column);
+      framing_error <= accepted & (beat_first != (column == 10'd0 && row == 12'd0) || beat_last != column_end);
   end
 
   // Write the presented beat and its tag into the free entry. While TREADY

@@ -264,9 +264,9 @@ Survivors of the default draw:
        ``m_axis_filt_tdata`` differs, while TVALID is low
    * - kpn_app
      - geometry taken on every luma beat instead of the first
-     - the top changes ``cfg_width`` and ``cfg_height`` only with a first
-       beat, and the compare values are first used W+3 beats later; same
-       port trace
+     - the top holds ``cfg_width`` and ``cfg_height`` from a frame's first
+       beat to its last and changes them only between frames, and the
+       compare values are first used W+3 beats later; same port trace
    * - kpn_app
      - line-memory quarter set to 1 at frame start
      - every row goes one memory further round and the window orders the
