@@ -25,10 +25,10 @@ endef
 # reuse the partitions' scripts, which the keys therefore name too.
 $(eval $(call top_stage,cts,$(TOP_DIR)/place.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/top_balance.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,trunk,$(TOP_DIR)/cts.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/top_balance.tcl $(call pnr_sdc,$(TOP))))
-$(eval $(call top_stage,global,$(TOP_DIR)/trunk.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/route.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,global,$(TOP_DIR)/trunk.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/top_repair.tcl $(ROUTE_DIR)/route.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,route,$(TOP_DIR)/global.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,eco,$(TOP_DIR)/route.odb $(top_block_views),$(ROUTE_DIR)/eco.tcl $(call pnr_sdc,$(TOP))))
-$(eval $(call top_stage,hold,$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef $(top_block_views),$(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,hold,$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef $(top_block_views),$(ROUTE_DIR)/top_repair.tcl $(ROUTE_DIR)/top_strip.tcl $(call pnr_sdc,$(TOP))))
 # TOP_FINAL_INPUT=eco leaves the hold stage out, for a run that must end sooner.
 TOP_FINAL_INPUT ?= hold
 $(eval $(call top_stage,final,$(TOP_DIR)/$(TOP_FINAL_INPUT).odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/final.tcl $(call pnr_sdc,$(TOP))))

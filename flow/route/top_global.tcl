@@ -92,6 +92,40 @@ if {$setup_wns < $global(setup_margin)} {
   puts [format "Setup at ss after repair: %.1f ps, %.1f ps total, %d endpoints" $setup_wns $setup_tns $setup_failing]
 }
 
+# Repair slew on global-route wires
+# The placement estimate draws a straight line across a partition, while the
+# router takes such a net over it on the upper layers or round it. Each round takes
+# the pins over the limit less a margin for detailed routing, strengthens their
+# drivers, legalizes and routes the changes globally again.
+source $route_dir/top_repair.tcl
+set global(slew_limit) 320
+set global(slew_margin) 15
+set global(slew_steps) 3
+set global(slew_rounds) 3
+set global(slew_buffer) BUFx12f_ASAP7_75t_[primary_vt]
+set limit [expr {$global(slew_limit) * (1 - $global(slew_margin) / 100.0)}]
+progress "slew repair"
+puts "Slew at ff to ss: [llength [slew_pins $global(slew_limit)]] pins over $global(slew_limit) ps, [llength [slew_pins $limit]] over [format %.0f $limit] ps"
+set slew_resized {}
+set slew_inserted {}
+for {set round 0} {$round < $global(slew_rounds)} {incr round} {
+  global_route -start_incremental
+  lassign [repair_slew_round $limit $global(slew_steps) $global(slew_buffer) slew_global] resized inserted touched
+  lappend slew_resized {*}$resized
+  lappend slew_inserted {*}$inserted
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/global_slew.congestion.rpt
+  estimate_parasitics -global_routing
+  puts "Slew round $round: [llength $resized] drivers resized, [llength $inserted] buffers, [llength [slew_pins $limit]] pins left over [format %.0f $limit] ps"
+  if {[llength $resized] + [llength $inserted] == 0} {
+    break
+  }
+}
+set_max_transition $global(slew_limit) [current_design]
+puts "Slew repair: [llength [lsort -unique $slew_resized]] drivers resized, [llength $slew_inserted] buffers, [llength [slew_pins $global(slew_limit)]] pins over $global(slew_limit) ps"
+lassign [corner_slack ss max] setup_wns setup_tns setup_failing
+puts [format "Setup at ss after slew repair: %.1f ps, %.1f ps total, %d endpoints" $setup_wns $setup_tns $setup_failing]
+
 # Legalize the new and resized cells
 progress "detailed placement"
 detailed_placement

@@ -18,11 +18,13 @@ set hold(buffer) BUFx2_ASAP7_75t_[primary_vt]
 set hold(chain) 5
 
 # Partition inputs
-# Flat timing read hold into the application 17 ps worse than the top did on its
-# view (u_east_return.kernel to the kernel store, -32.5 ps against -15.3 ps). Most
-# of that came from views written without wires, since mended, and the margin is
-# kept until flat timing on the mended views shows it unneeded.
-set hold(partition_extra) 17
+# Flat timing reads hold inside a partition a few picoseconds worse than the top
+# does on its view, and on the scan inputs of the tiles far worse: on the views
+# read from the final wires, flat timing of the top of runs/011 missed hold by 10.3
+# to 17.1 ps at FF from the top's scan ports to each tile's first scan flop, where
+# the top met it, and met every other partition input.
+set hold(partition_extra) 5
+set hold(scan_extra) 22
 
 # Port registers
 # Sign-off holds every register on a port path within 5% of the period (42.1 ps)
@@ -38,6 +40,8 @@ set skew(rounds) 3
 set skew(skip_ports) {scan_en scan_mode rst_n presetn}
 set hold(slew_limit) 320
 set hold(slew_margin) 5
+set hold(slew_buffer) BUFx12f_ASAP7_75t_[primary_vt]
+set hold(port_buffer) BUFx4f_ASAP7_75t_[primary_vt]
 set hold(iterations) 24
 
 file delete -force $build_dir/hold.odb $build_dir/hold.drc.rpt $build_dir/hold_after.rpt
@@ -85,7 +89,10 @@ proc hold_extra {pin} {
     return 0
   }
   set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-  return [expr {[$master getName] in $setting(blocks) ? $hold(partition_extra) : 0}]
+  if {[$master getName] ni $setting(blocks)} {
+    return 0
+  }
+  return [expr {[string match scan_in* [get_name $pin]] ? $hold(scan_extra) : $hold(partition_extra)}]
 }
 
 # Find the hold endpoints under the margin
@@ -131,49 +138,13 @@ foreach {layer adjustment} $route(adjustments) {
 remove_fillers
 global_route -start_incremental
 
-# Upsize the drivers of nets near the slew limit
-# Sign-off read a few pins of a buffered high-fanout net 2 ps over the 320 ps
-# limit at FF. Each driver of a pin within the margin of the limit goes two sizes
-# up, and its nets are routed again with the hold buffers.
-proc slew_pins {limit} {
-  set_max_transition $limit [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc larger_cell {master steps} {
-  set ladders {
-    BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
-    INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
-  }
-  if {![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_\w+)$} $master -> kind size suffix]} {
-    return ""
-  }
-  set ladder [dict get $ladders $kind]
-  set index [lsearch -exact $ladder $size]
-  if {$index < 0 || $index == [llength $ladder] - 1} {
-    return ""
-  }
-  return $kind[lindex $ladder [expr {min($index + $steps, [llength $ladder] - 1)}]]$suffix
-}
-
-# Driver of a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
+# Repair slew
+# Sign-off read a few pins of a buffered high-fanout net 2 ps over the 320 ps limit
+# at FF, and die-crossing nets far over it. The drivers of pins within the margin
+# of the limit are strengthened (top_repair.tcl), and their nets are routed again
+# with the hold buffers.
+source $route_dir/top_repair.tcl
+source $route_dir/top_strip.tcl
 
 set touched {}
 set added {}
@@ -270,44 +241,85 @@ if {[dict size $offsets]} {
   puts [format "skew: %d delay buffers, %d port registers, worst %+.1f ps off the mean (%s)" [llength $skew_cells] [dict size $offsets] $worst $where]
 }
 
-# Upsize them
+# Buffer the input ports
+# Sign-off wants a buffer between each input port and its logic. Repair after the
+# tree can take a port's buffer away when a hold buffer or register stands behind
+# it (scan_in[53] met the APB request register directly in runs/011), so a port
+# whose net reaches anything but a buffer gets one at the port. The scan controls,
+# held by case analysis in sign-off, keep their nets.
+set port_buffer_cells {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_name $port]
+  if {$name in {scan_en scan_mode}} {
+    continue
+  }
+  set db_net [[[block] findBTerm $name] getNet]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [get_nets -quiet [$db_net getName]]
+  if {$net eq ""} {
+    error "hold: the timer has no net [$db_net getName] at port $name"
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set bare 0
+  foreach load $loads {
+    if {![regexp {^BUF} [get_property [get_cells -of_objects $load] ref_name]]} {
+      set bare 1
+    }
+  }
+  if {!$bare || [llength $loads] == 0} {
+    continue
+  }
+  set bterm [[block] findBTerm $name]
+  set box [$bterm getBBox]
+  set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set original [[$bterm getNet] getName]
+  set index [llength $port_buffer_cells]
+  insert_buffer -buffer_cell $hold(port_buffer) -load_pins $loads -location $location \
+    -buffer_name port_buffer_$index -net_name port_buffer_net_$index
+  set cell [net_driver [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]]
+  lappend port_buffer_cells [$cell getName]
+  lappend touched $original [[[lindex [lmap term [$cell getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet] getName]
+  puts "hold: [$cell getName] at port $name"
+}
+
+# Strengthen the drivers of pins near the slew limit
 set slew_limit [expr {$hold(slew_limit) * (1 - $hold(slew_margin) / 100.0)}]
 for {set round 0} {$round < 3} {incr round} {
-  set drivers {}
-  foreach pin [slew_pins $slew_limit] {
-    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
-      dict set drivers [get_full_name [$driver instance]] [sta::sta_to_db_inst [$driver instance]]
-    }
-  }
-  if {[dict size $drivers] == 0} {
+  lassign [repair_slew_round $slew_limit 3 $hold(slew_buffer) slew_hold] resized inserted nets
+  lappend repaired {*}$resized {*}$inserted
+  lappend touched {*}$nets
+  if {[llength $resized] + [llength $inserted] == 0} {
     break
   }
-  # Escaped bus names are not found by name, so the database instance is kept
-  dict for {name inst} $drivers {
-    set master [[$inst getMaster] getName]
-    set larger [larger_cell $master 2]
-    if {$larger eq ""} {
-      puts "hold: no larger cell for $name ($master), its slew stays"
-      continue
-    }
-    replace_cell [$inst getName] $larger
-    puts "hold: $name $master to $larger for slew"
-    lappend repaired [$inst getName]
-    foreach term [$inst getITerms] {
-      if {([$term isInputSignal] || [$term isOutputSignal]) && [$term getNet] ne "NULL"} {
-        lappend touched [[$term getNet] getName]
-      }
-    }
+  # The new cells' wires are estimated from placement until the router has them
+  estimate_parasitics -placement
+  foreach corner $route_corners {
+    read_spef -corner $corner $build_dir/eco.spef
   }
 }
+
+# Take nets across the application through repeaters in the strip
+# This comes after the sizing, since the timer reads the moved loads with the
+# extracted wires of their old net until they are routed again.
+lassign [strip_repeaters $slew_limit $hold(slew_buffer) strip_hold] strip_cells nets
+lappend repaired {*}$strip_cells
+lappend touched {*}$nets
+puts "hold: [llength $strip_cells] repeaters on nets across the application"
+estimate_parasitics -placement
+foreach corner $route_corners {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+
 set_max_transition $hold(slew_limit) [current_design]
 set repaired [lsort -unique $repaired]
-puts "hold: [llength $repaired] drivers upsized for slew, [llength [slew_pins $slew_limit]] pins still within the margin"
+puts "hold: [llength $repaired] cells for slew, [llength [slew_pins $slew_limit]] pins still within the margin on the wires before routing"
 set_max_transition $hold(slew_limit) [current_design]
 
-set endpoints [hold_endpoints $hold(margins) $hold(partition_extra)]
+set endpoints [hold_endpoints $hold(margins) [expr {max($hold(partition_extra), $hold(scan_extra))}]]
 puts "hold: [dict size $endpoints] endpoints under the margin"
-if {[dict size $endpoints] == 0 && [llength $repaired] == 0 && [llength $skew_cells] == 0} {
+if {[dict size $endpoints] == 0 && [llength $repaired] == 0 && [llength $skew_cells] == 0 && [llength $port_buffer_cells] == 0} {
   puts "hold: no endpoint under the margin and no slew repair, eco.odb passes unchanged"
   file copy -force $build_dir/eco.odb $build_dir/hold.odb
   file copy -force $build_dir/hold_before.rpt $build_dir/hold_after.rpt
@@ -390,7 +402,7 @@ dict for {name pin} $endpoints {
 set touched [lsort -unique $touched]
 
 # Legalize the new cells only
-set new_cells [dict create {*}[concat {*}[lmap name [concat $added $repaired $skew_cells] {list $name 1}]]]
+set new_cells [dict create {*}[concat {*}[lmap name [concat $added $repaired $skew_cells $port_buffer_cells] {list $name 1}]]]
 set locked {}
 foreach inst [[block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
@@ -408,17 +420,67 @@ check_placement -verbose
 # The nets on both sides of every new buffer lose their wires, and global routing
 # gives them new guides around the wires that stay.
 progress "routing"
+set lost {}
 foreach name $touched {
-  set wire [[[block] findNet $name] getWire]
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    lappend lost $name
+    continue
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
+if {[llength $lost]} {
+  puts "hold: [llength $lost] touched nets no longer in the database: [lrange $lost 0 9]"
 }
 connect_supplies
 global_route -end_incremental -congestion_report_file $build_dir/hold_congestion.rpt
 set route_start [clock seconds]
 set_thread_count $route(threads)
-detailed_route -output_drc $build_dir/hold.drc.rpt -droute_end_iter $hold(iterations) -verbose 1
+
+# Route, taking up pins that lose their access
+# The router can stop with DRT-1231 on a pin of an untouched net beside a new
+# cell (a tile's skid register here). The error names the pin only in the log,
+# so the log is read back, the pin's net loses its wires too, and the route
+# starts again.
+set log_file $build_dir/hold.log
+for {set attempt 0} {1} {incr attempt} {
+  set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
+  if {![catch {detailed_route -output_drc $build_dir/hold.drc.rpt -droute_end_iter $hold(iterations) -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt >= 5} {
+    error $message
+  }
+  flush stdout
+  set log [open $log_file]
+  seek $log $log_start
+  set text [read $log]
+  close $log
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} {
+    error "hold: DRT-1231 without a pin in $log_file"
+  }
+  foreach {line pin} $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[block] findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "hold: no instance $name for the pin without access"
+    }
+    set term [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    set net [$term getNet]
+    puts "hold: $pin has no access point, [$net getName] is routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 set_thread_count $threads
 set route_seconds [expr {[clock seconds] - $route_start}]
 set violations [route_violations $build_dir/hold.drc.rpt]
@@ -459,6 +521,7 @@ puts $out "hold_endpoints [dict size $endpoints]"
 puts $out "hold_cells [llength $added] $hold(buffer)"
 puts $out "slew_repaired_cells [llength $repaired]"
 puts $out "skew_cells [llength $skew_cells] $skew(buffer)"
+puts $out "port_buffer_cells [llength $port_buffer_cells] $hold(port_buffer)"
 puts $out "rerouted_nets [llength $touched]"
 puts $out "router_violations $violations"
 puts $out "router_runtime_s $route_seconds"

@@ -1,0 +1,131 @@
+# Slew repair of the top by driver strength
+
+# Die-crossing nets pass over the partitions, where no buffer can stand, so a net
+# that leaves one strip for another is as long as the partition between them is
+# wide. repair_design on the placement estimate left such nets to small drivers:
+# after routing, sign-off read 206 pins over the 320 ps limit at SS, the worst at
+# 0.90 ns behind a BUFx2 whose single load stood 102 um away (56 fF of wire).
+# The procedures below take the pins over a reduced limit on the parasitics that
+# the session holds. A buffer or inverter that drives one goes up its size ladder;
+# any other driver, a partition pin or a register, gets a strong buffer at its
+# output that takes all its loads. The caller legalizes and routes the changes.
+
+# Pins over a slew limit in ps, as the timer reports them
+proc slew_pins {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Next sizes of a buffer or inverter, or "" for any other cell or the largest size
+proc larger_cell {master steps} {
+  set ladders {
+    BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
+    INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+  }
+  if {![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_\w+)$} $master -> kind size suffix]} {
+    return ""
+  }
+  set ladder [dict get $ladders $kind]
+  set index [lsearch -exact $ladder $size]
+  if {$index < 0 || $index == [llength $ladder] - 1} {
+    return ""
+  }
+  return $kind[lindex $ladder [expr {min($index + $steps, [llength $ladder] - 1)}]]$suffix
+}
+
+# Driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set ::slew_index 0
+
+# One round of repair: returns {resized inserted touched}, lists of instance and
+# net names. Pins on nets driven by a port are left to the port buffers.
+proc repair_slew_round {limit steps buffer prefix} {
+  set nets {}
+  foreach pin [slew_pins $limit] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set nets [$db_net getName] [list $net $db_net]
+  }
+  set resized {}
+  set inserted {}
+  set touched {}
+  dict for {name pair} $nets {
+    lassign $pair sta_net net
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set larger [larger_cell $master $steps]
+    if {$larger ne ""} {
+      replace_cell [$driver getName] $larger
+      puts "slew: [$driver getName] $master to $larger"
+      lappend resized [$driver getName]
+      foreach term [$driver getITerms] {
+        if {([$term isInputSignal] || [$term isOutputSignal]) && [$term getNet] ne "NULL"} {
+          lappend touched [[$term getNet] getName]
+        }
+      }
+      continue
+    }
+    if {[regexp {^(BUF|INV)} $master]} {
+      puts "slew: [$driver getName] is the largest $master, its slew stays"
+      continue
+    }
+    # A buffer at the driver's output pin takes all the loads
+    set output ""
+    foreach term [$driver getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] eq $net} {
+        set output $term
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set box [$output getBBox]
+    set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set load_pins [get_pins -of_objects $sta_net -filter "direction==input"]
+    if {[llength $load_pins] == 0} {
+      continue
+    }
+    set load [lindex $load_pins 0]
+    incr ::slew_index
+    if {[catch {insert_buffer -buffer_cell $buffer -load_pins $load_pins -location $location \
+        -buffer_name ${prefix}_$::slew_index -net_name ${prefix}_net_$::slew_index} message]} {
+      puts "slew: no buffer after [$driver getName]: $message"
+      continue
+    }
+    set cell [net_driver [sta::sta_to_db_net [get_nets -of_objects $load]]]
+    puts "slew: [$cell getName] ($buffer) after [$driver getName] ($master)"
+    lappend inserted [$cell getName]
+    foreach term [$cell getITerms] {
+      if {([$term isInputSignal] || [$term isOutputSignal]) && [$term getNet] ne "NULL"} {
+        lappend touched [[$term getNet] getName]
+      }
+    }
+  }
+  return [list $resized $inserted [lsort -unique $touched]]
+}
