@@ -65,26 +65,45 @@ clock_env = $(if $(filter kpn_top,$(1)),$(call flat_env,$(2),$(3)) LEVEL=kpn_top
 TIMING_STA = $(STA) -no_splash -threads $(TIMING_THREADS) -exit
 TIMING_MAKE := $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
 
+# $(call flat_spef,CORNER): the parasitics of a corner joined across the blocks' edges
+flat_spef = $(TIMING_DIR)/flat/kpn_top.$(1).spef
+flat_spef_blocks = $(foreach block,$(FLAT_BLOCKS),$(call block_instance,$(block)) $(call timing_spef,$(call block_level,$(block)),$(1)))
+flat_spef_inputs = $(call timing_spef,kpn_top,$(1)) $(sort $(filter-out $(foreach block,$(FLAT_BLOCKS),$(call block_instance,$(block))),$(call flat_spef_blocks,$(1))))
+
+# Join the parasitics of a corner when one of its inputs changes
+# The files are read where they lie and never made from here, because the
+# flow's own runs own them. A content key stands in for their dates.
+stitch_spef = $(PYTHON) flow/stamp $(call flat_spef,$(1)).key $(call flat_spef_inputs,$(1)) checks/spef_stitch.py \
+    -- $(call flat_spef_blocks,$(1)) && \
+  if [ $(call flat_spef,$(1)) -nt $(call flat_spef,$(1)).key ]; then echo "stitch: $(call flat_spef,$(1)) is up to date"; \
+  else $(PYTHON) checks/spef_stitch.py --output $(call flat_spef,$(1)) $(call timing_spef,kpn_top,$(1)) $(call flat_spef_blocks,$(1)); fi
+
 # Flat sessions, one for each mode and corner
+# Without the top's parasitics the files are read one by one, unjoined.
 define flat_rules
 .PHONY: check-flat-$(1)-$(2)
 check-flat-$(1)-$(2): $(call timing_seq_libs,$(2))
 	@mkdir -p $(TIMING_DIR)/flat
+	@$(if $(TIMING_WITHOUT_TOP_PARASITICS),true,$(call stitch_spef,$(2)))
 	@echo "flat: kpn_top $(1) $(2), log in $(TIMING_DIR)/flat/$(1)_$(2).log"
-	@$(call flat_env,$(1),$(2)) REPORT=$(TIMING_DIR)/flat/$(1)_$(2).paths \
+	@$(call flat_env,$(1),$(2)) $(if $(TIMING_WITHOUT_TOP_PARASITICS),,SPEF_FLAT=$(call flat_spef,$(2))) \
+	  REPORT=$(TIMING_DIR)/flat/$(1)_$(2).paths \
 	  ANNOTATION_REPORT=$(TIMING_DIR)/flat/$(1)_$(2).annotation \
 	  $(TIMING_STA) checks/flat_timing.tcl 2>&1 | tee $(TIMING_DIR)/flat/$(1)_$(2).log | grep "^flat:"
 endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
 
 # Clock-tree sessions, one for each level, mode and corner
+# The top's sessions read the joined parasitics, as the flat sessions do.
 define clock_rules
 .PHONY: check-clock-$(1:kpn_%=%)-$(2)-$(3)
 check-clock-$(1:kpn_%=%)-$(2)-$(3): $(call timing_seq_libs,$(3))
-	@mkdir -p $(TIMING_DIR)/clock
+	@mkdir -p $(TIMING_DIR)/clock $(TIMING_DIR)/flat
+	$(if $(filter kpn_top,$(1)),@$(if $(TIMING_WITHOUT_TOP_PARASITICS),true,$(call stitch_spef,$(3))))
 	@echo "clock: $(1) $(2) $(3), log in $(TIMING_DIR)/clock/$(1)_$(2)_$(3).log"
-	@$(call clock_env,$(1),$(2),$(3)) $(TIMING_STA) checks/clock_tree.tcl 2>&1 | \
-	  tee $(TIMING_DIR)/clock/$(1)_$(2)_$(3).log | grep "^clock:"
+	@$(call clock_env,$(1),$(2),$(3)) \
+	  $(if $(filter kpn_top,$(1)),$(if $(TIMING_WITHOUT_TOP_PARASITICS),,SPEF_FLAT=$(call flat_spef,$(3)))) \
+	  $(TIMING_STA) checks/clock_tree.tcl 2>&1 | tee $(TIMING_DIR)/clock/$(1)_$(2)_$(3).log | grep "^clock:"
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(CLOCK_CORNERS),\
   $(eval $(call clock_rules,$(level),$(mode),$(corner))))))
@@ -131,6 +150,29 @@ check-flat-bad:
 	  { echo "flat: the bad case failed without the missing net in u_gen2"; exit 1; }
 	@echo "flat: failed as it must"
 
+# Two blocks joined to a hand-written top must come out annotated in full.
+STITCH_CASE := tests/cases/checks_timing_stitch
+STITCH_DIR := $(TIMING_DIR)/stitch
+STITCH_BLOCKS := u_a $(STITCH_CASE)/block.spef u_b $(STITCH_CASE)/block.spef
+.PHONY: check-stitch check-stitch-bad
+check-stitch:
+	@mkdir -p $(STITCH_DIR)
+	@echo "stitch: $(STITCH_CASE)/top_joined.spef with two blocks"
+	@$(PYTHON) checks/spef_stitch.py --output $(STITCH_DIR)/joined.spef $(STITCH_CASE)/top_joined.spef $(STITCH_BLOCKS)
+	@LIBERTY="$(filter %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(SS_LIBS))" NETLIST=$(STITCH_CASE)/netlist.v \
+	  SPEF=$(STITCH_DIR)/joined.spef $(TIMING_STA) $(STITCH_CASE)/joined.tcl
+
+# A block port that meets no top pin must stop the join.
+check-stitch-bad:
+	@mkdir -p $(STITCH_DIR)
+	@echo "stitch: $(STITCH_CASE)/top_unjoined.spef, which must fail"
+	@if $(PYTHON) checks/spef_stitch.py --output $(STITCH_DIR)/unjoined.spef $(STITCH_CASE)/top_unjoined.spef \
+	  $(STITCH_BLOCKS) >$(STITCH_DIR)/unjoined.log 2>&1; then echo "stitch: the bad case passed"; exit 1; fi
+	@cat $(STITCH_DIR)/unjoined.log
+	@grep -q "^stitch: FAIL 1 block ports with no matching top pin: u_b:y$$" $(STITCH_DIR)/unjoined.log || \
+	  { echo "stitch: the bad case failed without the port u_b:y"; exit 1; }
+	@echo "stitch: failed as it must"
+
 # The application under a clock-path slew limit of 20 ps must fail.
 CLOCK_BAD_SDC := tests/cases/checks_timing_slew/kpn_app.func.sdc
 .PHONY: check-clock-bad
@@ -144,5 +186,5 @@ check-clock-bad: $(call timing_seq_libs,tt)
 	@echo "clock: failed as it must"
 
 .PHONY: check-timing check-timing-bad
-check-timing: check-flat check-clock
-check-timing-bad: check-flat-bad check-clock-bad
+check-timing: check-stitch check-flat check-clock
+check-timing-bad: check-stitch-bad check-flat-bad check-clock-bad

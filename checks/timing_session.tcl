@@ -79,8 +79,19 @@ proc read_design {top} {
 # Read the parasitics of the level and of each block instance
 # SPEF_BLOCKS holds instance and file pairs. A level or block instance named in
 # SPEF_OPTIONAL may lack its file, and its nets then stay unannotated. Any
-# other missing file stops the session before timing.
+# other missing file stops the session before timing. SPEF_FLAT, the files
+# joined across the blocks' edges into one, replaces them all.
 proc read_parasitics {} {
+  set flat_file [setting SPEF_FLAT]
+  if {$flat_file ne ""} {
+    if {![file exists $flat_file]} {
+      finding "missing flat parasitics $flat_file"
+      return 0
+    }
+    read_spef $flat_file
+    say "read the flat parasitics $flat_file"
+    return 1
+  }
   set top_file [setting SPEF_TOP]
   set optional [setting SPEF_OPTIONAL]
   set complete 1
@@ -206,8 +217,10 @@ proc read_constraints {sdc} {
   set_propagated_clock [all_clocks]
 
   # Read the top's parasitics again, because a port load set after them is
-  # timed without them
-  set top_file [setting SPEF_TOP]
+  # timed without them. The parasitics must also come before the constraints,
+  # whose port budgets are taken from the clock arrivals with wires, so a
+  # flat file is read twice as well.
+  set top_file [setting SPEF_FLAT [setting SPEF_TOP]]
   if {$top_file ne "" && [file exists $top_file]} {
     read_spef $top_file
   }
