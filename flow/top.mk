@@ -29,11 +29,16 @@ $(eval $(call top_stage,global,$(TOP_DIR)/trunk.odb $(top_block_views),$(ROUTE_D
 $(eval $(call top_stage,route,$(TOP_DIR)/global.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,eco,$(TOP_DIR)/route.odb $(top_block_views),$(ROUTE_DIR)/eco.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,hold,$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef $(top_block_views),$(ROUTE_DIR)/top_repair.tcl $(ROUTE_DIR)/top_strip.tcl $(call pnr_sdc,$(TOP))))
-# TOP_FINAL_INPUT=eco leaves the hold stage out, for a run that must end sooner.
-TOP_FINAL_INPUT ?= hold
+$(eval $(call top_stage,patch,$(TOP_DIR)/hold.odb $(TOP_DIR)/hold.spef $(top_block_views),$(call pnr_sdc,$(TOP))))
+# TOP_FINAL_INPUT=eco leaves the hold stage and its patch out, for a run that must
+# end sooner, and hold the patch alone.
+TOP_FINAL_INPUT ?= patch
 $(eval $(call top_stage,final,$(TOP_DIR)/$(TOP_FINAL_INPUT).odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/final.tcl $(call pnr_sdc,$(TOP))))
 
 $(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb
+	@test -f $@
+
+$(TOP_DIR)/hold.spef: $(TOP_DIR)/hold.odb
 	@test -f $@
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
@@ -62,13 +67,14 @@ $(TOP_SOURCES): $(TOP_DIR)/final.odb $(ROUTE_DIR)/top_sources.tcl
 	  >$(TOP_DIR)/sources.log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/sources.log | tail -5; exit 1; }
 	@grep "^Feed points" $(TOP_DIR)/sources.log
 
-.PHONY: cts-top trunk-top global-top route-top eco-top hold-top final-top sources-top signoff-top
+.PHONY: cts-top trunk-top global-top route-top eco-top hold-top patch-top final-top sources-top signoff-top
 cts-top: $(TOP_DIR)/cts.odb
 trunk-top: $(TOP_DIR)/trunk.odb
 global-top: $(TOP_DIR)/global.odb
 route-top: $(TOP_DIR)/route.odb
 eco-top: $(TOP_DIR)/eco.odb
 hold-top: $(TOP_DIR)/hold.odb
+patch-top: $(TOP_DIR)/patch.odb
 final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.png
 sources-top: $(TOP_SOURCES)
 
