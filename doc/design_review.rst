@@ -63,8 +63,10 @@ and the requirements. Test names are runs of the top-level testbench
      - each partition's insertion delay per corner is its clock pin's
        latency; SRAM clock pins clocked early; two copies of the read
        position at the application's bank-facing edges
-     - flat timing at SS and FF with the slot-path slack and the hold-buffer
-       count (not run yet)
+     - flat timing at SS and FF (``make check-flat``) with the slot-path
+       slack and the hold-buffer count: runs/012 read the slot path at
+       +129.0 ps of setup at SS and +85.9 ps of hold at FF, with 2,687 hold
+       buffers from the top's tree stage and 174 from its hold stage
    * - R6
      - With a read every clock and no write mask, a preset write gets no
        memory cycle.
@@ -78,7 +80,8 @@ and the requirements. Test names are runs of the top-level testbench
      - medium
      - 2.0% in the top and 1.0% in each partition; M7 bands only over tile
        interiors; feed points on straps 32.4 um apart, 40 um apart along each
-     - sign-off ``ir`` at each level (not run yet)
+     - sign-off ``ir`` at each level: kpn_gen 0.85% and kpn_app 0.51%
+       (runs/010), kpn_top 1.87% VDD and 1.93% VSS (runs/012)
    * - R8
      - At 20 multipliers the throughput figure over rows 0 to 7 reads about
        927, not 800.
@@ -122,4 +125,5 @@ and the requirements. Test names are runs of the top-level testbench
      - medium
      - a partition's IR run feeds its M6 pins only where the top's M7 straps
        cross them, at the same places in every orientation
-     - sign-off ``ir`` of ``kpn_gen`` with those feed points (not run yet)
+     - sign-off ``ir`` of ``kpn_gen`` with those feed points (676 a supply,
+       ``make feed-points``): 0.85% on VSS and 0.74% on VDD (runs/010)
