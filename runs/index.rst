@@ -210,6 +210,26 @@ standard cells without taps and macros.
      - 0
      - 1,780.7
      - :doc:`011-top-new-rtl`
+   * - route-top-4
+     - kpn_top
+     - registered stream flags, slew chains, hold stage, sign-off
+     - +32.9
+     - 0
+     - -5.0
+     - 0
+     - 0
+     - 1,943.0
+     - :doc:`012-top-closure`
+   * - route-top-5
+     - kpn_top
+     - hold and slew patch, sign-off (SIGNOFF PASS)
+     - +35.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 1,944.5
+     - :doc:`012-top-closure`
 
 Testbench and mutants
 ---------------------

@@ -17,57 +17,52 @@ bands.
 
 ## Status
 
-The RTL, the testbench and the flow to GDS are complete at full size. Both
-partitions were rebuilt on a mended power grid and pass sign-off (SIGNOFF
-PASS, 27 checks each): `kpn_gen` from the scripts of commit `3ad22ef`,
-signed off at `4795a07`, and `kpn_app` from the same scripts, signed off at
-`c87aa45` (runs/010). Their timing views had been written without wires;
-the views are mended. The top was rebuilt on them from the RTL of commit
-`2d675cd` and the scripts of commit `9f0ad5e`, without its new hold stage,
-routed with no violation and signed off in full (runs/011): it fails
-setup on the luma stream's TVALID (-161.5 ps at SS), slew on die-crossing
-nets, small hold misses and its VDD drop in the east lane (2.16%); DRC
-and LVS pass. Every open item is a row of `signoff/pending`
-with its figure and cause. The RTL is not frozen: the luma stage needs the
-registered stream flags that the feature stage already has.
+The RTL, the testbench and the flow to GDS are complete at full size, and
+the RTL is frozen at commit `75f6467`. The partitions were built by the
+scripts of commit `3ad22ef` (runs/010), whose stage keys the present scripts
+leave unchanged, and pass sign-off on the frozen RTL (SIGNOFF PASS, 27
+checks each). The top was built from the frozen RTL by the scripts of
+commit `5f70a5a` (runs/012): routed with no violation, taken through its
+hold stage and a final patch, and signed off in full. It passes with 29
+checks, DRC and LVS of the merged GDS among them, and `signoff/pending` is
+empty. Flat timing across the hierarchy (`make check-flat`) passes in both
+modes at SS and FF.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +5.4 ps, kpn_gen +13.5 ps, kpn_top -161.5 ps; flat -146.3 ps | runs/010, runs/011 |
-| Hold at FF | >= 0 | sign-off: kpn_app +7.0 ps, kpn_gen +7.4 ps, kpn_top -3.3 ps (no hold stage); flat -17.1 ps | runs/010, runs/011 |
+| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +5.4 ps, kpn_gen +13.5 ps, kpn_top +35.2 ps; flat +13.6 ps | runs/010, runs/012 |
+| Hold at FF | >= 0 | sign-off: kpn_app +7.0 ps, kpn_gen +7.4 ps, kpn_top +5.0 ps; flat +5.0 ps | runs/010, runs/012 |
 | Throughput | 1 pixel per clock within a row (goal 800 a kilo-clock or more) | 1000 pixels a kilo-clock | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
-| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,612, application 25,281, top 12,770; about 204,000 in all | runs/010, runs/011 |
+| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,612, application 25,281, top 13,329; about 205,000 in all | runs/010, runs/012 |
 | Outlines | derived | tile 155.95 x 97.20 um, application 64.37 x 205.20 um | runs/010 |
 | SLVT share | at most 28% a level | kpn_gen 11.3%, kpn_app 3.4%, kpn_top 2.3% (placed) | `make check-slvt` |
 | Partition utilization | 52% +/- 2 routed | kpn_app 52.45%, kpn_gen 50.57% | runs/010 |
 | Channels | at most 12 um | 10.82 um | runs/007 |
-| Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | runs/011 |
+| Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | runs/012 |
 | M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | `make check-place-top` |
-| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.51%, kpn_gen 0.85% (VSS), kpn_top 2.16% (VDD, east lane) | runs/010, runs/011 |
-| Power | | kpn_app 33.6 mW, kpn_gen 26.6 mW, whole top 184.6 mW (runs/009) at TT on the workload | runs/010, runs/009 |
+| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.51%, kpn_gen 0.85% (VSS), kpn_top 1.87% VDD, 1.93% VSS | runs/010, runs/012 |
+| Power | | kpn_app 33.6 mW, kpn_gen 26.6 mW, whole top 185.5 mW at TT on the workload | runs/010, runs/012 |
+| Slot path | one clock | flat: +129.0 ps setup at SS, +85.9 ps hold at FF | runs/012 |
 | Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | `make test` |
 | Spare cells | 2% of cell area, 30 um | kpn_gen 2.56%, 12.8 um; kpn_app 2.53%, 14.4 um; kpn_top 7.16%, 23.6 um (placed) | `make check-spares` |
-| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen PASS; kpn_top FAIL (slack, electrical, ir; DRC and LVS pass) | runs/010, runs/011 |
+| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen PASS; kpn_top PASS | runs/010, runs/012 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
 the period at synthesis, and gives up one pixel per clock (runs/001).
 
+### RTL freeze
+
+The RTL of commit `75f6467` is frozen. Its last changes registered the
+stream flags of the luma and feature inputs, for the setup misses of
+runs/011 (-161.5 ps at SS from `s_axis_luma_tvalid`, -35.8 ps from
+`s_axis_feat_tlast`). Any later change needs a reason from a report, a
+review or a failing test, and its own record in `runs/`.
+
 ## Open items
 
-- kpn_top setup: the luma stage's TVALID, TLAST and TUSER must be
-  registered as the feature stage's are; the feature TLAST into its framing
-  flag misses too (-35.8 ps).
-- kpn_top slew: die-crossing nets need repair after routing (206 pins at
-  SS).
-- kpn_top hold: the hold stage (`flow/route/top_hold.tcl`) has not run to
-  the end on the present design; the last run took its final stage from
-  the ECO.
-- Flat timing (`make check-flat`) fails on the same setup paths and on
-  scan inputs into the tiles (-17.1 ps at FF), and on partly annotated
-  drivers at the partitions' edges, which are not analysed.
-- `make signoff` is written but has not run from a clean checkout.
-- RTL freeze.
+- `make signoff` is written, and each of its stages has run, but it has not
+  run from a clean checkout in one go (about six hours on this machine).
 - The metal-only respin and its XOR.
 - The throughput run at 20 multipliers: the testbench may not override the
   parameter.
@@ -76,6 +71,11 @@ the period at synthesis, and gives up one pixel per clock (runs/001).
 - The design is about 60% over the specification's estimate of 126,000
   placed cells, mostly in the generator tile's projection and softmax
   (runs/001). Every level is within its locked cell bar.
+- The top's global stage sizes up drivers of nets across the application
+  that only the hold stage's buffer chains can mend (130 drivers, some to
+  BUFx24). The chains belong in the global stage, ahead of routing.
+- The hold stage's and the patch's restart on the router's DRT-1231 did
+  not act in runs/012, so it has not been seen to work.
 
 ## Using the repository
 
@@ -107,7 +107,7 @@ their inputs changes.
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC of every level and mode |
 | `flow/` | Yosys and OpenROAD scripts and make rules |
-| `checks/` | four-state reset, scan shift and SLVT checks |
+| `checks/` | four-state reset, scan shift, SLVT, spare-cell, flat timing and clock-tree checks |
 | `signoff/` | sign-off configurations, with the locked limits |
 | `designs/` | design descriptions for sign-off |
 | `runs/` | table and records of the runs |
