@@ -189,6 +189,12 @@ top's registers with 63.5 ps of spread at SS and all 26,484 registers with
 73.6 ps; the banks' SRAMs are clocked 66 to 81 ps ahead of the top's mean
 (``make check-clock-top``).
 
-Not run on this database: ``make check-slvt``, ``check-spares`` and
-``check-place-top``, whose README figures come from earlier placements, and
-the clean-checkout ``make signoff``.
+The project's other checks on the final databases: ``make check-slvt``
+passes (SLVT 13.0%, 5.5% and 7.7% of the cells of kpn_gen, kpn_app and
+kpn_top), ``make check-place-top`` passes (30 items, channels 10.82 um, M7
+blocked over 33.4% of the die width, six chains of at most 478 flops), and
+``make check-spares`` passes for both partitions but fails for the top. Its
+spares cover 3.60% of its logic area, yet the east strip's clock tap, trunk
+buffer and 22-cell delay chain stand at (401, 213), where the trunk stage
+put them after the spares were placed, up to 61.6 um from the nearest spare
+(25 cells beyond 30 um). The clean-checkout ``make signoff`` has not run.

@@ -36,7 +36,7 @@ modes at SS and FF.
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
 | Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,612, application 25,281, top 13,329; about 205,000 in all | runs/010, runs/012 |
 | Outlines | derived | tile 155.95 x 97.20 um, application 64.37 x 205.20 um | runs/010 |
-| SLVT share | at most 28% a level | kpn_gen 11.3%, kpn_app 3.4%, kpn_top 2.3% (placed) | `make check-slvt` |
+| SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5%, kpn_top 7.7% (final databases) | `make check-slvt` |
 | Partition utilization | 52% +/- 2 routed | kpn_app 52.45%, kpn_gen 50.57% | runs/010 |
 | Channels | at most 12 um | 10.82 um | runs/007 |
 | Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | runs/012 |
@@ -45,7 +45,7 @@ modes at SS and FF.
 | Power | | kpn_app 33.6 mW, kpn_gen 26.6 mW, whole top 185.5 mW at TT on the workload | runs/010, runs/012 |
 | Slot path | one clock | flat: +129.0 ps setup at SS, +85.9 ps hold at FF | runs/012 |
 | Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | `make test` |
-| Spare cells | 2% of cell area, 30 um | kpn_gen 2.56%, 12.8 um; kpn_app 2.53%, 14.4 um; kpn_top 7.16%, 23.6 um (placed) | `make check-spares` |
+| Spare cells | 2% of cell area, 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um; kpn_top 3.60%, but 25 cells up to 61.6 um away: FAIL (final databases) | `make check-spares` |
 | Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen PASS; kpn_top PASS | runs/010, runs/012 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
@@ -61,6 +61,11 @@ review or a failing test, and its own record in `runs/`.
 
 ## Open items
 
+- `make check-spares-top` fails on the final top: the east strip's clock
+  tap, trunk buffer and 22-cell delay chain, which the trunk stage puts at
+  (401, 213) after the spares were placed, stand up to 61.6 um from the
+  nearest spare (25 cells beyond 30 um). The spares need a place there, or
+  the chain another.
 - `make signoff` is written, and each of its stages has run, but it has not
   run from a clean checkout in one go (about six hours on this machine).
 - The metal-only respin and its XOR.
