@@ -187,7 +187,8 @@ On the hold stage's result the same check had failed at FF on the two
 hold misses that sign-off read (-5.0 ps). Flat, the clock reaches the
 top's registers with 63.5 ps of spread at SS and all 26,484 registers with
 73.6 ps; the banks' SRAMs are clocked 66 to 81 ps ahead of the top's mean
-(``make check-clock-top``).
+(``make check-clock-top``, which passes in both modes at SS, TT and FF on
+the joined parasitics).
 
 The project's other checks on the final databases: ``make check-slvt``
 passes (SLVT 13.0%, 5.5% and 7.7% of the cells of kpn_gen, kpn_app and
