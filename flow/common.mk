@@ -6,7 +6,20 @@ SHELL := bash
 .SUFFIXES:
 
 # Tools and threads
+# A placement or a detailed route repeats exactly only at the thread count it ran
+# with, so each level's sessions are pinned to the counts of the builds that the
+# run records name. NUM_THREADS or ROUTE_THREADS given on the command line sets
+# every level instead.
 NUM_THREADS ?= 4
+THREADS_kpn_gen := 4
+THREADS_kpn_app := 4
+THREADS_kpn_top := 6
+ROUTE_THREADS_kpn_gen := 5
+ROUTE_THREADS_kpn_app := 4
+ROUTE_THREADS_kpn_top := 6
+given = $(filter command line,$(origin $(1)))
+level_threads = $(if $(call given,NUM_THREADS),$(NUM_THREADS),$(THREADS_$(1)))
+route_threads = $(if $(call given,ROUTE_THREADS),$(ROUTE_THREADS),$(if $(call given,NUM_THREADS),$(NUM_THREADS),$(ROUTE_THREADS_$(1))))
 YOSYS ?= yosys
 OPENROAD ?= openroad
 STA ?= sta

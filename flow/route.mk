@@ -4,8 +4,6 @@ ROUTE_DIR := flow/route
 ROUTE_COMMON := $(PNR_COMMON) $(ROUTE_DIR)/common.tcl
 ROUTE_LEVELS := kpn_gen kpn_app
 
-# Threads of detailed routing, when one route runs alone
-ROUTE_THREADS ?= $(NUM_THREADS)
 
 # Cell layouts and the flavours that the netlists use
 CELL_GDS := $(foreach vt,$(READ_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_suffix,$(vt))_220121a.gds)
@@ -18,7 +16,7 @@ $$(eval $$(call content_key,$(BUILD)/$(1)/$(2).key,$(3) $(ROUTE_COMMON) $(PNR_LE
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	@echo "$(2): $(1), log in $(BUILD)/$(1)/$(2).log"
-	@$(call PNR_ENV,$(1)) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/$(2).tcl \
+	@$(call PNR_ENV,$(1)) ROUTE_THREADS=$(call route_threads,$(1)) $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/$(2).tcl \
 	  >$(BUILD)/$(1)/$(2).log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/$(1)/$(2).log | tail -5; exit 1; }
 	@grep -h "^== $(2) runtime" $(BUILD)/$(1)/$(2).log
 endef
@@ -60,7 +58,7 @@ final-$(1:kpn_%=%): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/
 # SIGNOFF_FLAGS=--record renews the partition's row of runs/signoff.csv.
 signoff-$(1:kpn_%=%): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v
 	@echo "signoff: $(1), log in $(BUILD)/$(1)/signoff.log"
-	@$(SIGNOFF) run signoff/$(1).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/$(1)/signoff >$(BUILD)/$(1)/signoff.log 2>&1 || \
+	@$(SIGNOFF) run signoff/$(1).toml -j $(call level_threads,$(1)) $(SIGNOFF_FLAGS) --out $(BUILD)/$(1)/signoff >$(BUILD)/$(1)/signoff.log 2>&1 || \
 	  { tail -1 $(BUILD)/$(1)/signoff.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/signoff.log
 endef

@@ -35,7 +35,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
 	@echo "synth: $(1) from $$(words $$(SYNTH_FILES_$(1))) files, log in $(BUILD)/$(1)/synth.log"
 	@test -n "$$(SYNTH_FILES_$(1))" || { echo "synth: designs/$(1).json names no RTL file"; exit 1; }
 	@start=$$$$(date +%s); \
-	DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) NUM_THREADS=$(NUM_THREADS) \
+	DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) NUM_THREADS=$(call level_threads,$(1)) \
 	VERILOG_FILES="$$(SYNTH_FILES_$(1))" \
 	READ_LIBS="$(SS_LIBS) $(foreach level,$(LEVELS),$(call macro_libs,$(level)))" \
 	MAP_LIBS="$(call kit_libs,SS,$(VT_FLAVOURS))" \
@@ -53,7 +53,7 @@ $$(eval $$(call content_key,$(BUILD)/$(1)/synth_timing.key,$(BUILD)/$(1)/synth.v
 
 $(BUILD)/$(1)/synth.timing: $(BUILD)/$(1)/synth_timing.key
 	@TIMING_LIBS="$(SS_LIBS) $(call macro_libs,$(1))" RESULTS_DIR=$(BUILD)/$(1) DESIGN_NAME=$(1) \
-	SDC_FILE=$(call sdc_of,$(1),func) $(STA) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/synth/timing.tcl \
+	SDC_FILE=$(call sdc_of,$(1),func) $(STA) -no_init -no_splash -threads $(call level_threads,$(1)) -exit flow/synth/timing.tcl \
 	  >$(BUILD)/$(1)/synth_timing.log 2>&1 || { tail -5 $(BUILD)/$(1)/synth_timing.log; exit 1; }
 	@grep "^timing:" $(BUILD)/$(1)/synth_timing.log
 endef

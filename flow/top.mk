@@ -15,7 +15,7 @@ $$(eval $$(call content_key,$(TOP_DIR)/$(1).key,$(2) $(ROUTE_COMMON) $(PNR_LEVEL
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).key
 	@echo "$(1): $(TOP), log in $(TOP_DIR)/$(1).log"
-	@$(call PNR_ENV,$(TOP)) ROUTE_THREADS=$(ROUTE_THREADS) TOP_FINAL_INPUT=$(TOP_FINAL_INPUT) $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/top_$(1).tcl \
+	@$(call PNR_ENV,$(TOP)) ROUTE_THREADS=$(call route_threads,$(TOP)) TOP_FINAL_INPUT=$(TOP_FINAL_INPUT) $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/top_$(1).tcl \
 	  >$(TOP_DIR)/$(1).log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/$(1).log | tail -5; exit 1; }
 	@grep -h "^== $(1) runtime" $(TOP_DIR)/$(1).log
 endef
@@ -87,6 +87,6 @@ TOP_SIGNOFF_CHECKS ?=
 TOP_SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 signoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_SOURCES)
 	@echo "signoff: $(TOP)$(if $(TOP_SIGNOFF_CHECKS), --only $(TOP_SIGNOFF_CHECKS)), log in $(TOP_DIR)/signoff.log"
-	@$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) $(if $(TOP_SIGNOFF_CHECKS),--only $(TOP_SIGNOFF_CHECKS)) -j $(NUM_THREADS) \
+	@$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) $(if $(TOP_SIGNOFF_CHECKS),--only $(TOP_SIGNOFF_CHECKS)) -j $(call level_threads,$(TOP)) \
 	  $(SIGNOFF_FLAGS) --out $(TOP_DIR)/signoff >$(TOP_DIR)/signoff.log 2>&1 || { tail -1 $(TOP_DIR)/signoff.log; exit 1; }
 	@tail -1 $(TOP_DIR)/signoff.log
