@@ -179,45 +179,12 @@ foreach iterm $sinks {
   }
 }
 
-# Move a node that stands out of its registers' reach
-# The tap and the delay chain go where the node's buffer is, and spares were placed
-# beside the logic before the tree. A node whose nearest register lies beyond a
-# spare's reach therefore moves its buffer to the centre of its registers. At its
-# planned place the east strip's node served a single spare flop 60 um away, and its
-# trunk buffer, tap and 22 delay buffers stood up to 61.6 um from any spare (the
-# spare check of the final top in the record of the top's closure). The planned place
-# still decides which node the macro clock pins hang on.
-set node_reach [expr {$plan(spare_distance) - $plan(spare_margin)}]
-set tap_place {}
-dict for {name iterms} $tap_sinks {
-  lassign $node_place($name) x y
-  set nearest inf
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    set sink_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set sink_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set nearest [expr {min($nearest, hypot($sink_x - $x, $sink_y - $y))}]
-    set sum_x [expr {$sum_x + $sink_x}]
-    set sum_y [expr {$sum_y + $sink_y}]
-  }
-  if {$nearest > $node_reach && $name ne "port"} {
-    set x [expr {$sum_x / [llength $iterms]}]
-    set y [expr {$sum_y / [llength $iterms]}]
-    $node($name) setLocation [dbu $x] [dbu $y]
-    puts [format "Trunk buffer %s moved to (%.3f, %.3f): its nearest register was %.1f um away" \
-      [$node($name) getName] $x $y $nearest]
-  }
-  dict set tap_place $name [list $x $y]
-}
-
 # Put a tap at each node
-# The tap buffer stands beside its node's buffer and feeds the node's registers. Its
-# input is where the delay buffers go in.
+# The tap buffer stands beside its node and feeds the node's registers. Its input is
+# where the delay buffers go in.
 set tap_nets {}
 dict for {name iterms} $tap_sinks {
-  lassign [dict get $tap_place $name] x y
+  lassign $node_place($name) x y
   set tap [new_inst $trunk(tap) clock_tap_$name [expr {$x + 1.0}] $y]
   set net [new_clock_net clock_tap_$name]
   [$tap findITerm Y] connect $net
