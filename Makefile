@@ -7,6 +7,7 @@ include flow/route.mk
 include checks.mk
 include checks/timing.mk
 include flow/top.mk
+include flow/respin.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all

@@ -46,7 +46,10 @@ and the requirements. Test names are runs of the top-level testbench
        overflow nets; a STATUS holding flop driven by a kept tie cell, with
        its read term; spare flops in both domains
      - netlist query after each base build; dry run of both respin scripts
-       on the first routed base (not run yet)
+       on the routed bases (runs/013): the rounding takes 21 spare gates and
+       leaves the clamp stage +309.1 ps of setup at SS, with the XOR below
+       M1 empty; the sticky bit takes a spare flop and 4 gates and passes
+       the crossings check, but was not routed
    * - R4
      - A core-register write during ``rst_n`` alone never completes, and a
        beat is taken at the edge where the reset acts.

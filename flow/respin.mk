@@ -113,14 +113,18 @@ respin-top: $(RESPIN_TOP)/final.gds $(RESPIN_TOP)/final.v
 respin_xor = klayout -zz -r checks/respin_xor.py -rd base=$(1) -rd revision=$(2) -rd lyp=$(RESPIN_LYP) \
   -rd threads=$(RESPIN_THREADS) >$(3) 2>&1
 
-.PHONY: check-respin-xor check-respin-xor-bad
-check-respin-xor: $(RESPIN_APP)/final.gds $(RESPIN_TOP)/final.gds
+.PHONY: check-respin-xor check-respin-xor-app check-respin-xor-top check-respin-xor-bad
+check-respin-xor: check-respin-xor-app check-respin-xor-top
+
+check-respin-xor-app: $(RESPIN_APP)/final.gds
 	@echo "xor: kpn_app, log in $(RESPIN_DIR)/xor_app.log"
-	@$(call respin_xor,$(RESPIN_BASE_APP)/final.gds,$(RESPIN_APP)/final.gds,$(RESPIN_DIR)/xor_app.log) || \
+	@$(call respin_xor,$(RESPIN_BASE_APP)/final.gds,$<,$(RESPIN_DIR)/xor_app.log) || \
 	  { grep FAIL $(RESPIN_DIR)/xor_app.log; exit 1; }
 	@tail -2 $(RESPIN_DIR)/xor_app.log
+
+check-respin-xor-top: $(RESPIN_TOP)/final.gds
 	@echo "xor: kpn_top, log in $(RESPIN_DIR)/xor_top.log"
-	@$(call respin_xor,$(RESPIN_BASE_TOP)/final.gds,$(RESPIN_TOP)/final.gds,$(RESPIN_DIR)/xor_top.log) || \
+	@$(call respin_xor,$(RESPIN_BASE_TOP)/final.gds,$<,$(RESPIN_DIR)/xor_top.log) || \
 	  { grep FAIL $(RESPIN_DIR)/xor_top.log; exit 1; }
 	@tail -2 $(RESPIN_DIR)/xor_top.log
 

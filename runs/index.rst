@@ -230,6 +230,16 @@ standard cells without taps and macros.
      - 0
      - 1,944.5
      - :doc:`012-top-closure`
+   * - respin-dry-1
+     - kpn_app
+     - rounding respin on the routed base, 21 spare gates
+     - +7.9
+     - 0
+     - +7.6
+     - 0
+     - 37 router markers, none on the change
+     - unchanged
+     - :doc:`013-respin-dry-run`
 
 Testbench and mutants
 ---------------------
