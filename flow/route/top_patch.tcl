@@ -292,6 +292,25 @@ foreach inst [[block] getInsts] {
   set scale [expr {$patch(spare_reach) / $nearest}]
   set new_x [expr {$flop_x + ($x - $flop_x) * $scale}]
   set new_y [expr {$flop_y + ($y - $flop_y) * $scale}]
+
+  # Keep a data buffer whose input wire would grow
+  # Its driver was sized for the wire as routed. Pulled 17 um towards the spare, the
+  # wire buffer on the scan net into the north-east spare flop saw 425 ps of slew
+  # at its input behind a BUFx24.
+  if {[$output getSigType] ne "CLOCK"} {
+    set input_net [[lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+    set driver [net_driver $input_net]
+    if {$driver ne "NULL"} {
+      lassign [center_um $driver] driver_x driver_y
+      set before [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set after [expr {abs($new_x - $driver_x) + abs($new_y - $driver_y)}]
+      if {$after > $before} {
+        puts [format "patch: %s stays %.1f um from a spare, its input wire would grow from %.1f to %.1f um" \
+          [$inst getName] $worst $before $after]
+        continue
+      }
+    }
+  }
   $inst setLocation [dbu [expr {$new_x - [um [$master getWidth]] / 2}]] [dbu [expr {$new_y - [um [$master getHeight]] / 2}]]
   lappend pulled [$inst getName]
   foreach term [$inst getITerms] {
