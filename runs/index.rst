@@ -240,6 +240,16 @@ standard cells without taps and macros.
      - 37 router markers, none on the change
      - unchanged
      - :doc:`013-respin-dry-run`
+   * - route-top-6
+     - kpn_top
+     - patch with the spare pull (commit 65c075d), flow figures
+     - +31.5
+     - 0
+     - +4.7
+     - 0
+     - 0 router violations
+     - not recorded
+     - :doc:`014-top-spare-reach`
 
 Testbench and mutants
 ---------------------

@@ -28,6 +28,13 @@ checks, DRC and LVS of the merged GDS among them, and `signoff/pending` is
 empty. Flat timing across the hierarchy (`make check-flat`) passes in both
 modes at SS and FF.
 
+The top is being rebuilt by the scripts of commit `6ec6d83` (runs/014), whose
+patch stage pulls the east strip's clock branch within a spare's reach.
+Until its sign-off is recorded, the top's figures below are those of
+runs/012. Each level's sessions run at the thread counts of the recorded
+builds (kpn_gen 4 and 5 for detailed routing, kpn_app 4, kpn_top 6), unless
+`NUM_THREADS` or `ROUTE_THREADS` is given.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +5.4 ps, kpn_gen +13.5 ps, kpn_top +35.2 ps; flat +13.6 ps | runs/010, runs/012 |
@@ -61,14 +68,25 @@ review or a failing test, and its own record in `runs/`.
 
 ## Open items
 
-- `make check-spares-top` fails on the final top: the east strip's clock
-  tap, trunk buffer and 22-cell delay chain, which the trunk stage puts at
-  (401, 213) after the spares were placed, stand up to 61.6 um from the
-  nearest spare (25 cells beyond 30 um). The spares need a place there, or
-  the chain another.
-- `make signoff` is written, and each of its stages has run, but it has not
-  run from a clean checkout in one go (about six hours on this machine).
-- The metal-only respin and its XOR.
+- `make check-spares-top` fails on the top of runs/012: the east strip's
+  clock tap, trunk buffer and 22-cell delay chain stand up to 61.6 um from
+  the nearest spare (25 cells beyond 30 um). The rebuild of runs/014 pulls
+  the branch to 22 um of a spare, but leaves one wire buffer on the scan net
+  into spare flop g49 40.4 um away, because moving it raised its input slew
+  to 425 ps. The branch still serves that one spare flop with 24 clock cells.
+- `make signoff` ran from a clean clone (runs/014): both partitions came out
+  with the same databases as their records and pass sign-off; the top's part
+  had not finished.
+- The metal-only respin: the rounding was made, routed and timed on a copy
+  of the application, with an empty XOR below M1 (runs/013); the sticky bit
+  is made in the netlist only. Neither revision has a full sign-off or a
+  gate-level simulation.
+- The top's hold stage restarts its router in the same session on DRT-1231,
+  and in runs/014 the restart did not converge (247 violations). A restart
+  in a fresh session is not written.
+- The top's VSS drop of 1.93% comes from one M1 rail along the lower edge of
+  bank 1's halo, fed from its west end only (runs/014). The grid is
+  unchanged.
 - The throughput run at 20 multipliers: the testbench may not override the
   parameter.
 - Seven surviving mutants over the three levels, within the bars, each with
@@ -79,8 +97,6 @@ review or a failing test, and its own record in `runs/`.
 - The top's global stage sizes up drivers of nets across the application
   that only the hold stage's buffer chains can mend (130 drivers, some to
   BUFx24). The chains belong in the global stage, ahead of routing.
-- The hold stage's and the patch's restart on the router's DRT-1231 did
-  not act in runs/012, so it has not been seen to work.
 
 ## Using the repository
 
@@ -97,6 +113,7 @@ the project's sign-off command `signoff`, which judges every level.
 | `make final-gen`, `final-app`, `final-top` | a level to GDS |
 | `make signoff` | every level to GDS, sign-off of each and the project's own checks |
 | `make check-xprop`, `check-scan`, `check-slvt`, `check-spares`, `check-timing` | the project's own checks; each has a `-bad` case that must fail |
+| `make respin-app`, `check-respin-xor-app`, `check-respin-xor-bad` | the rounding respin of the routed application and its XOR below M1 (runs/013) |
 
 `build/` holds every generated file. Stages rebuild when the content of
 their inputs changes.
