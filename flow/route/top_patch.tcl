@@ -224,107 +224,10 @@ dict for {name net} $slew_nets {
   }
   puts [format "patch: %s climbs from %s at x %.1f, y %.1f" $name [$cell getName] $x $driver_y]
 }
-
-# Pull stray buffers within a spare's reach
-# Spares stand beside the logic of the placement, and buffers added later can land in
-# an empty strip. The east strip's trunk node feeds a single spare flop 60 um to its
-# west, and its trunk buffer, tap and delay chain stood up to 61.6 um from any spare.
-# A buffer or inverter that lies beyond the limit from a spare of some kind moves
-# towards its nearest spare flop, which every group holds, until it is within the
-# reach, and its nets are routed again. The node was first moved in the tree stage
-# instead, and the hold stage's router then stopped on DRT-1231 and did not converge
-# after its restart.
-set patch(spare_limit) 29.0
-set patch(spare_reach) 22.0
-proc center_um {inst} {
-  set box [$inst getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-set spare_points {}
-foreach inst [[block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]] && ![string match TIE* $master]} {
-    set kind [expr {[string match SDF* $master] ? "flop" : [lindex [split $master x] 0]}]
-    dict lappend spare_points $kind [center_um $inst]
-  }
-}
-set pulled {}
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match spare_* [$inst getName]]} {
-    continue
-  }
-  if {[regexp {^(TAP|FILL|DECAP)} [$master getName]]} {
-    continue
-  }
-  lassign [center_um $inst] x y
-  set worst 0.0
-  dict for {kind points} $spare_points {
-    set nearest inf
-    foreach point $points {
-      set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
-    }
-    set worst [expr {max($worst, $nearest)}]
-  }
-  if {$worst <= $patch(spare_limit)} {
-    continue
-  }
-  set output "NULL"
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal]} {
-      set output [$term getNet]
-    }
-  }
-  if {![regexp {^(BUF|INV|HB)} [$master getName]] || $output eq "NULL"} {
-    puts [format "patch: %s stays %.1f um from a spare" [$inst getName] $worst]
-    continue
-  }
-  set flop {}
-  set nearest inf
-  foreach point [dict get $spare_points flop] {
-    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set flop $point
-    }
-  }
-  lassign $flop flop_x flop_y
-  set scale [expr {$patch(spare_reach) / $nearest}]
-  set new_x [expr {$flop_x + ($x - $flop_x) * $scale}]
-  set new_y [expr {$flop_y + ($y - $flop_y) * $scale}]
-
-  # Keep a data buffer whose input wire would grow
-  # Its driver was sized for the wire as routed. Pulled 17 um towards the spare, the
-  # wire buffer on the scan net into the north-east spare flop saw 425 ps of slew
-  # at its input behind a BUFx24.
-  if {[$output getSigType] ne "CLOCK"} {
-    set input_net [[lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
-    set driver [net_driver $input_net]
-    if {$driver ne "NULL"} {
-      lassign [center_um $driver] driver_x driver_y
-      set before [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      set after [expr {abs($new_x - $driver_x) + abs($new_y - $driver_y)}]
-      if {$after > $before} {
-        puts [format "patch: %s stays %.1f um from a spare, its input wire would grow from %.1f to %.1f um" \
-          [$inst getName] $worst $before $after]
-        continue
-      }
-    }
-  }
-  $inst setLocation [dbu [expr {$new_x - [um [$master getWidth]] / 2}]] [dbu [expr {$new_y - [um [$master getHeight]] / 2}]]
-  lappend pulled [$inst getName]
-  foreach term [$inst getITerms] {
-    if {([$term isInputSignal] || [$term isOutputSignal]) && [$term getNet] ne "NULL"} {
-      lappend touched [[$term getNet] getName]
-    }
-  }
-  puts [format "patch: %s moved from (%.1f, %.1f), %.1f um from a spare, to (%.1f, %.1f)" \
-    [$inst getName] $x $y $worst $new_x $new_y]
-}
 set touched [lsort -unique $touched]
 
-# Legalize the new and moved cells only
-set new_cells [dict create {*}[concat {*}[lmap name [concat $added $resized $pulled] {list $name 1}]]]
+# Legalize the new cells only
+set new_cells [dict create {*}[concat {*}[lmap name [concat $added $resized] {list $name 1}]]]
 set locked {}
 foreach inst [[block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
@@ -422,7 +325,6 @@ set out [open $build_dir/patch_after.rpt a]
 puts $out "patch_endpoints [dict size $endpoints]"
 puts $out "patch_cells [llength $added]"
 puts $out "slew_resized_cells [llength $resized]"
-puts $out "spare_pulled_cells [llength $pulled]"
 puts $out "slew_pins_over_limit [llength [slew_pins $patch(slew_limit)]]"
 puts $out "rerouted_nets [llength $touched]"
 puts $out "router_violations $violations"
