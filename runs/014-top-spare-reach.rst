@@ -103,8 +103,26 @@ The flow's own figures on fresh extraction after the patch of commit
      - 61.6 um, FAIL
      - 22.9 um, PASS
 
-The run by the scripts of commit 6ec6d83 had not finished its sign-off when
-this record was written.
+The run by the scripts of commit 6ec6d83 left wire4852 in place (its input
+wire would have grown from 137.5 to 160.2 um), pulled the 24 clock cells,
+and routed 51 nets again with no violation. The flow read setup +31.5 ps at
+SS, hold +4.7 ps at FF and no pin over the slew limit, and the spare check
+failed on wire4852 alone (40.4 um).
+
+Sign-off then showed what the pull does to the clock. The clean-checkout
+run below signed off the top of commit 65c075d, with the same clock move::
+
+  SIGNOFF FAIL kpn_top (not signed off): 28 passed; failed: clocks, electrical
+  port_skew/func/SS/clk  0.051204 ns (at most 0.042085), spare_g49_flop_0/CLK at 0.4488, mean 0.5
+  slew/func/SS           1 pins over; worst wire4852/A 0.4253 ns (at most 0.32)
+
+Moved 38 um nearer its port, the branch delivers the clock to g49's flop
+51 ps early at SS (44 ps at TT, 42.3 ps at FF), over the 42 ps port skew
+limit, because its chain was fitted to the longer wires. The pull was
+therefore withdrawn (commit a6a219e), and the tree and patch stages are
+those of runs/012 again. A correct fix fits the chain again after the move,
+or hangs g49's flop on the leaf of the bank 1 registers 30 um away in the
+tree stage, which removes the branch. Neither is written.
 
 VSS drop below bank 1
 ---------------------
@@ -123,28 +141,26 @@ Clean checkout
 --------------
 
 ``make -j2 signoff`` ran in a fresh clone of commit 3a19aac with an empty
-build folder. Before the top's first stage the clone was moved to commit
-65c075d, which changes only the top's tree and patch scripts and adds the
-respin scripts, which no target of ``make signoff`` reads. Both partitions
-were rebuilt from their RTL to GDS and came out with the same final
-databases, byte for byte, as the builds that runs/010 names (also their
-netlists; the SPEF files differ in the date line only). Their sign-off runs
-pass::
+build folder and stopped after 21,070 s (5 h 51 min). Before the top's
+first stage the clone was moved to commit 65c075d, which changes only the
+top's tree and patch scripts and adds the respin scripts, which no target
+of ``make signoff`` then read. Both partitions were rebuilt from their RTL
+to GDS and came out with the same final databases and netlists, byte for
+byte, as the builds that runs/010 names (the SPEF files differ in the date
+line only). Their sign-off runs pass::
 
   SIGNOFF PASS kpn_app: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
   SIGNOFF PASS kpn_gen: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The ``record`` item, which a run without ``--record`` counts, makes 28
-against the 27 of the recorded runs. The top's part (to GDS, then its
-sign-off, then the project's checks) had not finished when this record was
-written; with the patch of commit 65c075d its sign-off meets the slew
-failure above.
+against the 27 of the recorded runs. The top was built to GDS and failed
+its sign-off on the pull (above), so ``make signoff`` stopped before the
+project's checks and their bad cases. It has not run on the head's scripts.
 
 What was not done
 -----------------
 
-* The east strip's branch still serves a single spare flop with 24 clock
-  cells. Hanging that flop on the bank 1 registers' leaf, about 30 um from
-  it, would remove the branch; it needs a new tree stage.
+* The top still fails the spare check with 25 cells (runs/012). The east
+  strip's branch serves a single spare flop with 24 clock cells.
 * The hold stage's DRT-1231 restart does not converge (above). A restart in
   a fresh session from the database before routing is not written.

@@ -242,10 +242,10 @@ standard cells without taps and macros.
      - :doc:`013-respin-dry-run`
    * - route-top-6
      - kpn_top
-     - patch with the spare pull (commit 65c075d), flow figures
-     - +31.5
+     - patch with the spare pull (commits 65c075d, 6ec6d83); sign-off FAIL on port skew (+51 ps) and one slew pin, pull withdrawn
+     - +31.5 (flow)
      - 0
-     - +4.7
+     - +4.7 (flow)
      - 0
      - 0 router violations
      - not recorded

@@ -28,10 +28,10 @@ checks, DRC and LVS of the merged GDS among them, and `signoff/pending` is
 empty. Flat timing across the hierarchy (`make check-flat`) passes in both
 modes at SS and FF.
 
-The top is being rebuilt by the scripts of commit `6ec6d83` (runs/014), whose
-patch stage pulls the east strip's clock branch within a spare's reach.
-Until its sign-off is recorded, the top's figures below are those of
-runs/012. Each level's sessions run at the thread counts of the recorded
+The head's tree and patch scripts are again those that built that top. A patch that pulled the east
+strip's clock branch within a spare's reach was tried and withdrawn
+(runs/014): it passed the spare check but failed sign-off on the branch's
+port skew. Each level's sessions run at the thread counts of the recorded
 builds (kpn_gen 4 and 5 for detailed routing, kpn_app 4, kpn_top 6), unless
 `NUM_THREADS` or `ROUTE_THREADS` is given.
 
@@ -68,15 +68,19 @@ review or a failing test, and its own record in `runs/`.
 
 ## Open items
 
-- `make check-spares-top` fails on the top of runs/012: the east strip's
-  clock tap, trunk buffer and 22-cell delay chain stand up to 61.6 um from
-  the nearest spare (25 cells beyond 30 um). The rebuild of runs/014 pulls
-  the branch to 22 um of a spare, but leaves one wire buffer on the scan net
-  into spare flop g49 40.4 um away, because moving it raised its input slew
-  to 425 ps. The branch still serves that one spare flop with 24 clock cells.
-- `make signoff` ran from a clean clone (runs/014): both partitions came out
-  with the same databases as their records and pass sign-off; the top's part
-  had not finished.
+- `make check-spares-top` fails on the top: the east strip's clock tap,
+  trunk buffer and 22-cell delay chain stand up to 61.6 um from the nearest
+  spare (25 cells beyond 30 um, with one wire buffer). The branch serves a
+  single spare flop, g49. Pulled to 22 um of it after routing (runs/014),
+  the branch clocked that flop 51 ps early (port skew limit 42 ps), and the
+  wire buffer could not move without a slew miss (425 ps). The fix needs the
+  chain fitted again after the move, or the flop hung on the bank 1
+  registers' leaf in the tree stage.
+- `make signoff` ran from a clean clone in one go (runs/014), in 5 h 51 min:
+  both partitions came out with the same databases as their records and
+  pass sign-off; the top, built with the withdrawn pull, failed sign-off on
+  the spare flop's port skew and the wire buffer's slew, so the run stopped
+  before the project's checks. It has not run on the head's scripts.
 - The metal-only respin: the rounding was made, routed and timed on a copy
   of the application, with an empty XOR below M1 (runs/013); the sticky bit
   is made in the netlist only. Neither revision has a full sign-off or a
