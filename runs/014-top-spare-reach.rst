@@ -116,6 +116,14 @@ run below signed off the top of commit 65c075d, with the same clock move::
   port_skew/func/SS/clk  0.051204 ns (at most 0.042085), spare_g49_flop_0/CLK at 0.4488, mean 0.5
   slew/func/SS           1 pins over; worst wire4852/A 0.4253 ns (at most 0.32)
 
+The top of commit 6ec6d83, signed off in full, failed on the clock alone::
+
+  SIGNOFF FAIL kpn_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +32.0 ps and hold +5.0 ps, 185.4 mW, and the same port skew
+figures. Its figures were not kept in ``runs/signoff.csv``, whose top row
+stays that of runs/012.
+
 Moved 38 um nearer its port, the branch delivers the clock to g49's flop
 51 ps early at SS (44 ps at TT, 42.3 ps at FF), over the 42 ps port skew
 limit, because its chain was fitted to the longer wires. The pull was
