@@ -132,6 +132,11 @@ those of runs/012 again. A correct fix fits the chain again after the move,
 or hangs g49's flop on the leaf of the bank 1 registers 30 um away in the
 tree stage, which removes the branch. Neither is written.
 
+The top was then rebuilt once more by the scripts of commit a6a219e, from
+the tree stage on. Its final DEF and netlist are byte for byte those of
+runs/012, so the sign-off of runs/012 stands for the head's scripts, and
+``make check-spares-top`` fails on the same 25 cells.
+
 VSS drop below bank 1
 ---------------------
 

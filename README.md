@@ -28,7 +28,7 @@ checks, DRC and LVS of the merged GDS among them, and `signoff/pending` is
 empty. Flat timing across the hierarchy (`make check-flat`) passes in both
 modes at SS and FF.
 
-The head's tree and patch scripts are again those that built that top. A patch that pulled the east
+The head's scripts rebuild that top exactly (the same DEF and netlist, runs/014). A patch that pulled the east
 strip's clock branch within a spare's reach was tried and withdrawn
 (runs/014): it passed the spare check but failed sign-off on the branch's
 port skew. Each level's sessions run at the thread counts of the recorded
