@@ -160,4 +160,151 @@ proc global_placement {args} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  cover_trunk_nodes
+}
+
+# Clock trunk nodes
+# The trunk runs in the free area: the lanes between each bank column and the
+# application, the channels between the two tiles of a column, and the north strip
+# above everything. The strip has a node above each column of tiles too, for the scan
+# and spare registers at its ends. Each node is {name x y parent} in um, from the
+# floorplan alone, so that the spare cells can cover the places that the tree stage
+# fills later.
+proc box_um {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc trunk_nodes {} {
+  set core [[block] getCoreArea]
+  set application ""
+  set tiles {}
+  set banks {}
+  foreach inst [macros] {
+    switch [[$inst getMaster] getName] {
+      kpn_app { set application $inst }
+      kpn_gen { lappend tiles $inst }
+      default { lappend banks $inst }
+    }
+  }
+  lassign [box_um $application] app_x0 app_y0 app_x1 app_y1
+  set app_center [expr {($app_x0 + $app_x1) / 2}]
+  set core_x0 [um [$core xMin]]
+  set core_x1 [um [$core xMax]]
+  set core_y0 [um [$core yMin]]
+  set core_y1 [um [$core yMax]]
+  set strip_y [expr {($app_y1 + $core_y1) / 2}]
+
+  set nodes {}
+  foreach side {west east} {
+    set lane_edge [expr {$side eq "west" ? -inf : inf}]
+    foreach bank $banks {
+      lassign [box_um $bank] x0 y0 x1 y1
+      if {$side eq "west" && $x1 < $app_center} {
+        set lane_edge [expr {max($lane_edge, $x1)}]
+      } elseif {$side eq "east" && $x0 > $app_center} {
+        set lane_edge [expr {min($lane_edge, $x0)}]
+      }
+    }
+    set lane_x [expr {$side eq "west" ? ($lane_edge + $app_x0) / 2 : ($lane_edge + $app_x1) / 2}]
+    set channel_y0 -inf
+    set channel_y1 inf
+    set pin_x 0
+    foreach tile $tiles {
+      lassign [box_um $tile] x0 y0 x1 y1
+      if {($side eq "west") != ($x1 < $app_center)} {
+        continue
+      }
+      if {($y0 + $y1) / 2 < ($core_y0 + $core_y1) / 2} {
+        set channel_y0 [expr {max($channel_y0, $y1)}]
+      } else {
+        set channel_y1 [expr {min($channel_y1, $y0)}]
+      }
+      set box [[$tile findITerm clk] getBBox]
+      set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    set channel_y [expr {($channel_y0 + $channel_y1) / 2}]
+    puts [format "%s lane at x %.3f, channel at y %.3f (%.3f to %.3f), tile clock pins at x %.3f" \
+      $side $lane_x $channel_y $channel_y0 $channel_y1 $pin_x]
+
+    # The channel has a second node at its outer end. From the node at its inner end
+    # alone, the tree reached a spare flop 100 um away with 117 ps of slew at the
+    # typical corner on global-route wires.
+    set end_x [expr {$side eq "west" ? ($core_x0 + $pin_x) / 2 : ($pin_x + $core_x1) / 2}]
+    lappend nodes \
+      [list ${side}_strip $pin_x $strip_y port] \
+      [list ${side}_lane $lane_x [expr {($strip_y + $channel_y) / 2}] port] \
+      [list ${side}_gap $lane_x $channel_y ${side}_lane] \
+      [list ${side}_channel [expr {($lane_x + $pin_x) / 2}] $channel_y ${side}_gap] \
+      [list ${side}_end $end_x $channel_y ${side}_channel] \
+      [list ${side}_south $lane_x [expr {($core_y0 + $channel_y0) / 2}] ${side}_gap]
+  }
+  return $nodes
+}
+
+# Spares over the trunk
+# The spare stage covers every logic cell of the placement within reach. The trunk's
+# buffers, taps and delay chains come later, in the tree stage, anywhere between a
+# node and its registers, so the trunk's wires are covered as if they were logic:
+# points every 5 um from each node's parent along the parent's row, then down the
+# node's column, outside the macros. In runs/014 the node above the east tiles held
+# one spare flop's tap and a chain of 22 delay buffers, up to 61.6 um from a spare,
+# in a part of the strip where placement had put no logic. The spare script is
+# sourced after these settings, so its cover step is wrapped once placement has run.
+proc trunk_cover_points {} {
+  set port [[[block] findBTerm clk] getBBox]
+  set core [[block] getCoreArea]
+  set places(port) [list [um [expr {min(max(([$port xMin] + [$port xMax]) / 2, [$core xMin]), [$core xMax])}]] \
+    [um [expr {min(max(([$port yMin] + [$port yMax]) / 2, [$core yMin]), [$core yMax])}]]]
+  set nodes [trunk_nodes]
+  foreach node $nodes {
+    lassign $node name x y
+    set places($name) [list $x $y]
+  }
+  set boxes [lmap inst [macros] {box_um $inst}]
+  set points {}
+  foreach node $nodes {
+    lassign $node name x y parent
+    lassign $places($parent) parent_x parent_y
+    set path {}
+    set steps [expr {int(ceil(abs($x - $parent_x) / 5.0))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+      lappend path [list [expr {$parent_x + ($x - $parent_x) * $step / max($steps, 1)}] $parent_y]
+    }
+    set steps [expr {int(ceil(abs($y - $parent_y) / 5.0))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      lappend path [list $x [expr {$parent_y + ($y - $parent_y) * $step / double($steps)}]]
+    }
+    foreach point $path {
+      lassign $point px py
+      set inside 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend points $point
+      }
+    }
+  }
+  return $points
+}
+
+proc cover_trunk_nodes {} {
+  if {[info procs cover_logic_cells] ne ""} {
+    return
+  }
+  rename cover_cells cover_logic_cells
+  proc cover_cells {cells anchors reach} {
+    set points {}
+    foreach point [trunk_cover_points] {
+      lassign $point x y
+      lappend points [list "" [dbu $x] [dbu $y]]
+    }
+    puts "Spare cover: [llength $points] points along the clock trunk"
+    return [cover_logic_cells [concat $cells $points] $anchors $reach]
+  }
 }

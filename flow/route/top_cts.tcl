@@ -22,11 +22,6 @@ set trunk(tap) BUFx12f_ASAP7_75t_SL
 set trunk(pin_buffer) BUFx8_ASAP7_75t_SL
 set trunk(cts_rounds) 5
 
-proc box_um {inst} {
-  set box [$inst getBBox]
-  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
-
 # Take the bank and partition clock pins off the clock
 # Both are hung on the trunk below, each by a buffer of its own beside the pin.
 set macro_pins {}
@@ -57,73 +52,10 @@ foreach iterm [[output_net $port_buffer] getITerms] {
   }
 }
 
-# Find the free area
-# The lanes run between each bank column and the application, the channels between
-# the two tiles of a column, and the north strip above everything. The strip has a
-# node above each column of tiles too, for the scan and spare registers at its ends.
-set application ""
-set tiles {}
-set banks {}
-foreach inst [macros] {
-  switch [[$inst getMaster] getName] {
-    kpn_app { set application $inst }
-    kpn_gen { lappend tiles $inst }
-    default { lappend banks $inst }
-  }
-}
-lassign [box_um $application] app_x0 app_y0 app_x1 app_y1
-set app_center [expr {($app_x0 + $app_x1) / 2}]
-set core_x0 [um [$core xMin]]
-set core_x1 [um [$core xMax]]
-set core_y0 [um [$core yMin]]
-set core_y1 [um [$core yMax]]
-set strip_y [expr {($app_y1 + $core_y1) / 2}]
-
-set trunk_nodes {}
-foreach side {west east} {
-  set lane_edge [expr {$side eq "west" ? -inf : inf}]
-  foreach bank $banks {
-    lassign [box_um $bank] x0 y0 x1 y1
-    if {$side eq "west" && $x1 < $app_center} {
-      set lane_edge [expr {max($lane_edge, $x1)}]
-    } elseif {$side eq "east" && $x0 > $app_center} {
-      set lane_edge [expr {min($lane_edge, $x0)}]
-    }
-  }
-  set lane_x [expr {$side eq "west" ? ($lane_edge + $app_x0) / 2 : ($lane_edge + $app_x1) / 2}]
-  set channel_y0 -inf
-  set channel_y1 inf
-  set pin_x 0
-  foreach tile $tiles {
-    lassign [box_um $tile] x0 y0 x1 y1
-    if {($side eq "west") != ($x1 < $app_center)} {
-      continue
-    }
-    if {($y0 + $y1) / 2 < ($core_y0 + $core_y1) / 2} {
-      set channel_y0 [expr {max($channel_y0, $y1)}]
-    } else {
-      set channel_y1 [expr {min($channel_y1, $y0)}]
-    }
-    set box [[$tile findITerm clk] getBBox]
-    set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  }
-  set channel_y [expr {($channel_y0 + $channel_y1) / 2}]
-  puts [format "%s lane at x %.3f, channel at y %.3f (%.3f to %.3f), tile clock pins at x %.3f" \
-    $side $lane_x $channel_y $channel_y0 $channel_y1 $pin_x]
-
-  # Trunk nodes: name, place and parent
-  # The channel has a second node at its outer end. From the node at its inner end
-  # alone, the tree reached a spare flop 100 um away with 117 ps of slew at the
-  # typical corner on global-route wires.
-  set end_x [expr {$side eq "west" ? ($core_x0 + $pin_x) / 2 : ($pin_x + $core_x1) / 2}]
-  lappend trunk_nodes \
-    [list ${side}_strip $pin_x $strip_y port] \
-    [list ${side}_lane $lane_x [expr {($strip_y + $channel_y) / 2}] port] \
-    [list ${side}_gap $lane_x $channel_y ${side}_lane] \
-    [list ${side}_channel [expr {($lane_x + $pin_x) / 2}] $channel_y ${side}_gap] \
-    [list ${side}_end $end_x $channel_y ${side}_channel] \
-    [list ${side}_south $lane_x [expr {($core_y0 + $channel_y0) / 2}] ${side}_gap]
-}
+# Trunk nodes
+# Their places come from the floorplan (trunk_nodes in the top's settings), which the
+# spare cells cover too.
+set trunk_nodes [trunk_nodes]
 
 # Place the trunk
 set node(port) $port_buffer
