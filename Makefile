@@ -54,12 +54,12 @@ test-flow: place-gen check-place-gen check-bad-case
 
 # Every level from the netlist to GDS, its sign-off run, and the project's own
 # checks, each with its bad case. The partitions come first, since the top's run
-# needs theirs.
+# needs theirs. The top is built while the partitions are signed off, because it
+# reads only their views.
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory final-gen final-app
-	@$(MAKE) --no-print-directory signoff-gen signoff-app
-	@$(MAKE) --no-print-directory final-top
+	@$(MAKE) --no-print-directory final-top signoff-gen signoff-app
 	@$(MAKE) --no-print-directory signoff-top
 	@$(MAKE) --no-print-directory checks check-place-gen check-place-app check-place-top check-timing
 	@$(MAKE) --no-print-directory checks-bad check-bad-case check-timing-bad check-feed-points-bad
