@@ -55,11 +55,14 @@ test-flow: place-gen check-place-gen check-bad-case
 # Every level from the netlist to GDS, its sign-off run, and the project's own
 # checks, each with its bad case. The partitions come first, since the top's run
 # needs theirs. The top is built while the partitions are signed off, because it
-# reads only their views.
+# reads only their views. Each of the two runs its own make, so that the top
+# keeps a job slot of its own at any -j.
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory final-gen final-app
-	@$(MAKE) --no-print-directory final-top signoff-gen signoff-app
+	@$(MAKE) --no-print-directory final-top & top=$$!; \
+	  $(MAKE) --no-print-directory signoff-gen signoff-app; partitions=$$?; \
+	  wait $$top && test $$partitions -eq 0
 	@$(MAKE) --no-print-directory signoff-top
 	@$(MAKE) --no-print-directory checks check-place-gen check-place-app check-place-top check-timing
 	@$(MAKE) --no-print-directory checks-bad check-bad-case check-timing-bad check-feed-points-bad
