@@ -34,6 +34,21 @@ proc read_extracted {spef} {
   foreach corner $route_corners {
     read_spef -corner $corner $spef
   }
+  undo_view_derate
+}
+
+# Time the partitions' arcs early without their own late derate
+# A partition's view is written with the constraints' late derate in every arc, and
+# the top derates the arc again. At FF the tile's outputs came out about 5% (9 ps)
+# late, and flat timing found hold misses of up to 1.2 ps into bank 1 that this
+# stage had read as +4.5 ps. The early derate of a partition is therefore
+# 0.95 / 1.05 here.
+set patch(view_early_derate) [expr {0.95 / 1.05}]
+proc undo_view_derate {} {
+  global patch setting
+  foreach block $setting(blocks) {
+    set_timing_derate -early -cell_delay $patch(view_early_derate) [get_lib_cells */$block]
+  }
 }
 
 proc report_corners {file} {
@@ -224,6 +239,17 @@ dict for {name net} $slew_nets {
   }
   puts [format "patch: %s climbs from %s at x %.1f, y %.1f" $name [$cell getName] $x $driver_y]
 }
+
+# Take nets across the application through repeaters in the strip
+# A driver sized up above can still leave its far loads over the limit: a BUFx24
+# in the west gap left 0.61 ns of slew at a load 116 um away across the
+# application, whose net went round through the strip. The hold stage's remedy
+# follows the sizing here too.
+source $route_dir/top_strip.tcl
+lassign [strip_repeaters $slew_limit $patch(slew_buffer) strip_patch] strip_cells nets
+lappend added {*}$strip_cells
+lappend touched {*}$nets
+puts "patch: [llength $strip_cells] repeaters on nets across the application"
 set touched [lsort -unique $touched]
 
 # Legalize the new cells only
@@ -243,8 +269,14 @@ check_placement -verbose
 
 # Route the changed nets again
 progress "routing"
+# A net that the strip repeaters renamed is routed under its new name.
 foreach name $touched {
-  set wire [[[block] findNet $name] getWire]
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    puts "patch: $name renamed, routed under its new name"
+    continue
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
