@@ -250,6 +250,36 @@ standard cells without taps and macros.
      - 0 router violations
      - not recorded
      - :doc:`014-top-spare-reach`
+   * - route-top-7
+     - kpn_top
+     - rebuilt with spares along the trunk, patch of runs/012; sign-off stopped on one slew pin, flat hold FAIL (-1.2 ps)
+     - +28.4 (flow)
+     - 0
+     - +4.5 (flow)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`015-top-trunk-spares`
+   * - route-top-8
+     - kpn_top
+     - patch without the views' derate, strip repeaters; sign-off (SIGNOFF PASS), flat and spare checks pass
+     - +27.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 1,956.4
+     - :doc:`015-top-trunk-spares`
+   * - clean-2
+     - all
+     - make signoff from a clean clone: partitions PASS, application not byte-identical (one mirrored cell)
+     - gen +13.5, app +4.6
+     - 0
+     - gen +7.4, app +6.9
+     - 0
+     - 0
+     - 5,788.5 / 3,764.6
+     - :doc:`015-top-trunk-spares`
 
 Testbench and mutants
 ---------------------

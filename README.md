@@ -20,40 +20,42 @@ bands.
 The RTL, the testbench and the flow to GDS are complete at full size, and
 the RTL is frozen at commit `75f6467`. The partitions were built by the
 scripts of commit `3ad22ef` (runs/010), whose stage keys the present scripts
-leave unchanged, and pass sign-off on the frozen RTL (SIGNOFF PASS, 27
-checks each). The top was built from the frozen RTL by the scripts of
-commit `5f70a5a` (runs/012): routed with no violation, taken through its
-hold stage and a final patch, and signed off in full. It passes with 29
-checks, DRC and LVS of the merged GDS among them, and `signoff/pending` is
-empty. Flat timing across the hierarchy (`make check-flat`) passes in both
-modes at SS and FF.
+leave unchanged, and pass sign-off on the frozen RTL (SIGNOFF PASS, 28
+checks each in the clean-checkout run of runs/015). The top was built from
+the frozen RTL by the scripts of commit `ba9a086` (runs/015): routed with no
+violation, taken through its hold stage and a final patch, and signed off
+in full. It passes with 29 checks, DRC and LVS of the merged GDS among
+them, and `signoff/pending` is empty. The project's own checks pass on it:
+flat timing across the hierarchy in both modes at SS and FF, clock skew and
+insertion, and spare cells, whose farthest cell is now 25.6 um away.
 
-The head's scripts rebuild that top exactly (the same DEF and netlist, runs/014). A patch that pulled the east
-strip's clock branch within a spare's reach was tried and withdrawn
-(runs/014): it passed the spare check but failed sign-off on the branch's
-port skew. Each level's sessions run at the thread counts of the recorded
-builds (kpn_gen 4 and 5 for detailed routing, kpn_app 4, kpn_top 6), unless
-`NUM_THREADS` or `ROUTE_THREADS` is given.
+The top's spare cells now also cover its clock trunk, which the tree stage
+fills after the spares. Its patch stage times the partitions' arcs without
+the late derate that their views carry, because flat timing had found a
+hold miss of 1.2 ps at FF that the views hid (runs/015). Each level's
+sessions run at the thread counts of the recorded builds (kpn_gen 4 and 5
+for detailed routing, kpn_app 4, kpn_top 6), unless `NUM_THREADS` or
+`ROUTE_THREADS` is given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +5.4 ps, kpn_gen +13.5 ps, kpn_top +35.2 ps; flat +13.6 ps | runs/010, runs/012 |
-| Hold at FF | >= 0 | sign-off: kpn_app +7.0 ps, kpn_gen +7.4 ps, kpn_top +5.0 ps; flat +5.0 ps | runs/010, runs/012 |
+| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +5.4 ps, kpn_gen +13.5 ps, kpn_top +27.4 ps; flat +13.6 ps | runs/010, runs/015 |
+| Hold at FF | >= 0 | sign-off: kpn_app +7.0 ps, kpn_gen +7.4 ps, kpn_top +4.5 ps; flat +4.5 ps | runs/010, runs/015 |
 | Throughput | 1 pixel per clock within a row (goal 800 a kilo-clock or more) | 1000 pixels a kilo-clock | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
-| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,612, application 25,281, top 13,329; about 205,000 in all | runs/010, runs/012 |
+| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,612, application 25,281, top 13,456; about 205,000 in all | runs/010, runs/015 |
 | Outlines | derived | tile 155.95 x 97.20 um, application 64.37 x 205.20 um | runs/010 |
 | SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5%, kpn_top 7.7% (final databases) | `make check-slvt` |
 | Partition utilization | 52% +/- 2 routed | kpn_app 52.45%, kpn_gen 50.57% | runs/010 |
 | Channels | at most 12 um | 10.82 um | runs/007 |
-| Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | runs/012 |
+| Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | runs/015 |
 | M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | `make check-place-top` |
-| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.51%, kpn_gen 0.85% (VSS), kpn_top 1.87% VDD, 1.93% VSS | runs/010, runs/012 |
-| Power | | kpn_app 33.6 mW, kpn_gen 26.6 mW, whole top 185.5 mW at TT on the workload | runs/010, runs/012 |
-| Slot path | one clock | flat: +129.0 ps setup at SS, +85.9 ps hold at FF | runs/012 |
+| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.51%, kpn_gen 0.85% (VSS), kpn_top 1.87% VDD, 1.93% VSS | runs/010, runs/015 |
+| Power | | kpn_app 33.6 mW, kpn_gen 26.6 mW, whole top 185.5 mW at TT on the workload | runs/010, runs/015 |
+| Slot path | one clock | flat: +119.9 ps setup at SS, +68.9 ps hold at FF | runs/015 |
 | Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | `make test` |
-| Spare cells | 2% of cell area, 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um; kpn_top 3.60%, but 25 cells up to 61.6 um away: FAIL (final databases) | `make check-spares` |
-| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen PASS; kpn_top PASS | runs/010, runs/012 |
+| Spare cells | 2% of cell area, 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um; kpn_top 3.71%, 25.6 um (final databases) | `make check-spares` |
+| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen PASS; kpn_top PASS | runs/010, runs/015 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
 the period at synthesis, and gives up one pixel per clock (runs/001).
@@ -68,22 +70,22 @@ review or a failing test, and its own record in `runs/`.
 
 ## Open items
 
-- `make check-spares-top` fails on the top: the east strip's clock tap,
-  trunk buffer and 22-cell delay chain stand up to 61.6 um from the nearest
-  spare (25 cells beyond 30 um, with one wire buffer). The branch serves a
-  single spare flop, g49. Pulled to 22 um of it after routing (runs/014),
-  the branch clocked that flop 51 ps early (port skew limit 42 ps), and the
-  wire buffer could not move without a slew miss (425 ps). The fix needs the
-  chain fitted again after the move, or the flop hung on the bank 1
-  registers' leaf in the tree stage.
-- `make signoff` ran from a clean clone in one go (runs/014), in 5 h 51 min:
-  both partitions came out with the same databases as their records and
-  pass sign-off; the top, built with the withdrawn pull, failed sign-off on
-  the spare flop's port skew and the wire buffer's slew, so the run stopped
-  before the project's checks. It has not run on the head's scripts.
+- `make signoff` from a clean clone of the head's scripts was still running
+  when these figures were written, with its top in the hold stage. Both
+  partitions pass sign-off in it (28 checks each). The tile came out byte
+  for byte as recorded; the application did not, because the placer's
+  mirroring step flipped one cell more (4,197 against 4,196), and the
+  rebuilt application reads +4.6 ps of setup at SS against the record's
+  +5.4 ps (runs/015). That step is not repeatable from run to run.
+- The partitions' timing views are written with the late derate of their
+  constraints, which the top applies again. The top's patch stage undoes it
+  for hold, but the hold stage and the top's sign-off time partition outputs
+  on the views as given, so their hold figures there are about 5% of the
+  arc optimistic; the flat check judges those paths (runs/015).
 - The metal-only respin: the rounding was made, routed and timed on a copy
   of the application, with an empty XOR below M1 (runs/013); the sticky bit
-  is made in the netlist only. Neither revision has a full sign-off or a
+  is made in the netlist only, on the top of runs/012, which runs/015
+  replaced. Neither revision has a full sign-off or a
   gate-level simulation.
 - The top's hold stage restarts its router in the same session on DRT-1231,
   and in runs/014 the restart did not converge (247 violations). A restart
