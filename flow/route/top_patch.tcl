@@ -3,14 +3,17 @@
 # The hold stage judges its endpoints and slews before it routes, with the wires
 # of its new cells estimated. On the routed result a scan input behind a new slew
 # buffer and a bank's write data missed hold by 5.0 and 2.5 ps at FF, and two
-# nets kept their slew over the limit. This stage reads the hold stage's
-# extraction, mends those that remain, and routes only their nets again.
+# nets kept their slew over the limit; in a clean rebuild one input path missed
+# setup by 1.9 ps at SS. This stage reads the hold stage's extraction, mends those
+# that remain, and routes only their nets again.
 source [file dirname [info script]]/common.tcl
 stage_begin patch
 
 set patch(margins) {ff 5 ss 3 tt 3}
 set patch(targets) {ff 8 ss 5 tt 5}
 set patch(setup_margin) 10
+set patch(setup_target) 5
+set patch(setup_rounds) 20
 set patch(buffer) BUFx2_ASAP7_75t_[primary_vt]
 set patch(chain) 3
 set patch(iterations) 24
@@ -250,6 +253,19 @@ lassign [strip_repeaters $slew_limit $patch(slew_buffer) strip_patch] strip_cell
 lappend added {*}$strip_cells
 lappend touched {*}$nets
 puts "patch: [llength $strip_cells] repeaters on nets across the application"
+
+# Setup misses at SS that the hold stage leaves, by cell size
+source $route_dir/top_setup.tcl
+set setup_resized [repair_setup_by_size $patch(setup_target) [dict get $patch(margins) ff] $patch(setup_rounds)]
+foreach name $setup_resized {
+  lappend resized $name
+  foreach term [[[block] findInst $name] getITerms] {
+    if {([$term isInputSignal] || [$term isOutputSignal]) && [$term getNet] ne "NULL"} {
+      lappend touched [[$term getNet] getName]
+    }
+  }
+}
+puts [format "patch: %d cells sized for setup, worst setup at ss %.1f ps" [llength $setup_resized] [worst_slack ss max]]
 set touched [lsort -unique $touched]
 
 # Legalize the new cells only
