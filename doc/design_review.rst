@@ -49,7 +49,10 @@ and the requirements. Test names are runs of the top-level testbench
        on the routed bases (runs/013): the rounding takes 21 spare gates and
        leaves the clamp stage +309.1 ps of setup at SS, with the XOR below
        M1 empty; the sticky bit takes a spare flop and 4 gates and passes
-       the crossings check, but was not routed
+       the crossings check. On the bases of runs/016 both were routed with
+       no marker on the change and an empty XOR below M1 at both levels
+       (clamp +313.9 ps, status flop +705.7 ps of setup at SS); neither
+       revision was signed off in full
    * - R4
      - A core-register write during ``rst_n`` alone never completes, and a
        beat is taken at the edge where the reset acts.

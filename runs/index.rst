@@ -280,6 +280,26 @@ standard cells without taps and macros.
      - 0
      - 5,788.5 / 3,764.6
      - :doc:`015-top-trunk-spares`
+   * - clean-3
+     - all
+     - make signoff from a clean clone (commits 307064a, a48a967): every level to GDS; partitions PASS (28); top FAIL on record only, then PASS (29) with --record; checks and bad cases pass
+     - gen +13.5, app +4.6, top +7.7
+     - 0
+     - gen +7.4, app +6.9, top +5.1
+     - 0
+     - 0
+     - 5,788.5 / 3,764.6 / 1,977.7
+     - :doc:`016-clean-signoff`
+   * - respin-2
+     - kpn_app, kpn_top
+     - rounding and sticky bit routed on the clean bases; XOR below M1 PASS at both levels, crossings PASS
+     - clamp +313.9, status +705.7
+     - 0
+     - clamp +29.5, status +24.3
+     - 0
+     - no marker on the change
+     - unchanged
+     - :doc:`016-clean-signoff`
 
 Testbench and mutants
 ---------------------

@@ -10,7 +10,7 @@ in all.
 
 ![kpn_top routed](doc/images/kpn_top_final.png)
 
-The picture is the routed top (`make final-top`, drawn by
+The picture is the routed top of runs/016 (`make final-top`, drawn by
 `flow/pnr/image.py`): the four tiles in the corners, the banks beside them,
 the application in the middle and the M7 power straps outside the reserved
 bands.
@@ -18,44 +18,49 @@ bands.
 ## Status
 
 The RTL, the testbench and the flow to GDS are complete at full size, and
-the RTL is frozen at commit `75f6467`. The partitions were built by the
-scripts of commit `3ad22ef` (runs/010), whose stage keys the present scripts
-leave unchanged, and pass sign-off on the frozen RTL (SIGNOFF PASS, 28
-checks each in the clean-checkout run of runs/015). The top was built from
-the frozen RTL by the scripts of commit `ba9a086` (runs/015): routed with no
-violation, taken through its hold stage and a final patch, and signed off
-in full. It passes with 29 checks, DRC and LVS of the merged GDS among
-them, and `signoff/pending` is empty. The project's own checks pass on it:
-flat timing across the hierarchy in both modes at SS and FF, clock skew and
-insertion, and spare cells, whose farthest cell is now 25.6 um away.
+the RTL is frozen at commit `75f6467`. The build of record is the clean
+checkout of runs/016: every level rebuilt from its RTL to GDS by the
+scripts of commit `a48a967` in an empty build folder, at the pinned thread
+counts. Every level passes its full sign-off run in both modes (kpn_gen 28
+checks, kpn_app 28, kpn_top 29 with DRC and LVS of the merged GDS), and
+`signoff/pending` is empty. The project's own checks pass on that build,
+each with its bad case failing as it must: flat timing across the
+hierarchy in both modes at SS and FF, the slot path, clock skew and
+insertion, spare cells, SLVT share, scan shift, the four-state reset
+simulation, partition utilization, channels and the M7 reservation.
 
-The top's spare cells now also cover its clock trunk, which the tree stage
-fills after the spares. Its patch stage times the partitions' arcs without
-the late derate that their views carry, because flat timing had found a
-hold miss of 1.2 ps at FF that the views hid (runs/015). Each level's
-sessions run at the thread counts of the recorded builds (kpn_gen 4 and 5
-for detailed routing, kpn_app 4, kpn_top 6), unless `NUM_THREADS` or
-`ROUTE_THREADS` is given.
+`make signoff` ran in three pieces on that build (runs/016): the make run
+itself rebuilt every level and passed both partitions' sign-off, but the
+top's sign-off failed only its `record` check, because runs/signoff.csv
+still held the setup slack of the earlier top (+27.4 ps against +7.7 ps);
+the top's sign-off was then run again with `--record`, and the checks and
+their bad cases by their own make targets. The top's patch stage now also
+repairs setup by cell size (commit `a48a967`), for a miss of 1.9 ps at SS
+that the hold stage left in this rebuild.
+
+Each level's sessions run at the thread counts of the recorded builds
+(kpn_gen 4 and 5 for detailed routing, kpn_app 4, kpn_top 6), unless
+`NUM_THREADS` or `ROUTE_THREADS` is given.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +5.4 ps, kpn_gen +13.5 ps, kpn_top +27.4 ps; flat +13.6 ps | runs/010, runs/015 |
-| Hold at FF | >= 0 | sign-off: kpn_app +7.0 ps, kpn_gen +7.4 ps, kpn_top +4.5 ps; flat +4.5 ps | runs/010, runs/015 |
+| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +4.6 ps, kpn_gen +13.5 ps, kpn_top +7.7 ps; flat +6.9 ps | runs/016 |
+| Hold at FF | >= 0 | sign-off: kpn_app +6.9 ps, kpn_gen +7.4 ps, kpn_top +5.1 ps; flat +5.1 ps | runs/016 |
 | Throughput | 1 pixel per clock within a row (goal 800 a kilo-clock or more) | 1000 pixels a kilo-clock | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
-| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,612, application 25,281, top 13,456; about 205,000 in all | runs/010, runs/015 |
-| Outlines | derived | tile 155.95 x 97.20 um, application 64.37 x 205.20 um | runs/010 |
-| SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5%, kpn_top 7.7% (final databases) | `make check-slvt` |
-| Partition utilization | 52% +/- 2 routed | kpn_app 52.45%, kpn_gen 50.57% | runs/010 |
+| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,612, application 25,356, top 13,760; about 205,000 in all | runs/016 |
+| Outlines | derived | tile 155.95 x 97.20 um, application 64.37 x 205.20 um | runs/016 |
+| SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5%, kpn_top 7.6% (final databases) | `make check-slvt`, runs/016 |
+| Partition utilization | 52% +/- 2 routed | kpn_app 52.49%, kpn_gen 50.57% | runs/016 |
 | Channels | at most 12 um | 10.82 um | runs/007 |
-| Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | runs/015 |
-| M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | `make check-place-top` |
-| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.51%, kpn_gen 0.85% (VSS), kpn_top 1.87% VDD, 1.93% VSS | runs/010, runs/015 |
-| Power | | kpn_app 33.6 mW, kpn_gen 26.6 mW, whole top 185.5 mW at TT on the workload | runs/010, runs/015 |
-| Slot path | one clock | flat: +119.9 ps setup at SS, +68.9 ps hold at FF | runs/015 |
+| Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | runs/016 |
+| M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | `make check-place-top`, runs/016 |
+| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.51%, kpn_gen 0.85% (VSS), kpn_top 1.87% VDD, 1.94% VSS | runs/016 |
+| Power | | kpn_app 33.6 mW, kpn_gen 26.6 mW, whole top 185.5 mW at TT on the workload | runs/016 |
+| Slot path | one clock | flat: +146.4 ps setup at SS, +82.1 ps hold at FF | runs/016 |
 | Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | `make test` |
-| Spare cells | 2% of cell area, 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um; kpn_top 3.71%, 25.6 um (final databases) | `make check-spares` |
-| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen PASS; kpn_top PASS | runs/010, runs/015 |
+| Spare cells | 2% of cell area, 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um; kpn_top 3.81%, 28.6 um (final databases) | `make check-spares`, runs/016 |
+| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen PASS; kpn_top PASS | runs/016 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
 the period at synthesis, and gives up one pixel per clock (runs/001).
@@ -70,27 +75,29 @@ review or a failing test, and its own record in `runs/`.
 
 ## Open items
 
-- `make signoff` from a clean clone of the head's scripts was still running
-  when these figures were written, with its top in the hold stage. Both
-  partitions pass sign-off in it (28 checks each). The tile came out byte
-  for byte as recorded; the application did not, because the placer's
-  mirroring step flipped one cell more (4,197 against 4,196), and the
-  rebuilt application reads +4.6 ps of setup at SS against the record's
-  +5.4 ps (runs/015). That step is not repeatable from run to run.
+- `make signoff` has not yet passed in one uninterrupted run: on the build
+  of runs/016 it ran in three pieces (see Status); a third start with the
+  renewed record row is described in runs/016.
 - The partitions' timing views are written with the late derate of their
   constraints, which the top applies again. The top's patch stage undoes it
   for hold, but the hold stage and the top's sign-off time partition outputs
   on the views as given, so their hold figures there are about 5% of the
-  arc optimistic; the flat check judges those paths (runs/015).
-- The metal-only respin: the rounding was made, routed and timed on a copy
-  of the application, with an empty XOR below M1 (runs/013); the sticky bit
-  is made in the netlist only, on the top of runs/012, which runs/015
-  replaced. Neither revision has a full sign-off or a
-  gate-level simulation.
+  arc optimistic; the flat check judges those paths (runs/015, runs/016).
+- The placer's mirroring step (`optimize_mirroring`) is not repeatable: two
+  builds of the application at the same commit and thread count mirrored
+  6,000 and 6,001 cells in the clock tree stage, though their final
+  databases agree. The application of runs/010 differs from this build's
+  by 75 placed cells, for a reason not found.
+- The top's setup margin at SS is +7.7 ps (+27.4 ps in runs/015), on the
+  luma TVALID input; the patch stage's new setup repair sizes cells only.
+- The metal-only respin: both revisions are routed on the bases of
+  runs/016, with no cell moved, no router marker on the change and an empty
+  XOR below M1 at both levels; the top's crossings check passes. Neither
+  revision has a full sign-off or a gate-level simulation.
 - The top's hold stage restarts its router in the same session on DRT-1231,
   and in runs/014 the restart did not converge (247 violations). A restart
   in a fresh session is not written.
-- The top's VSS drop of 1.93% comes from one M1 rail along the lower edge of
+- The top's VSS drop of 1.94% comes from one M1 rail along the lower edge of
   bank 1's halo, fed from its west end only (runs/014). The grid is
   unchanged.
 - The throughput run at 20 multipliers: the testbench may not override the
