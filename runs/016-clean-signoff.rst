@@ -134,7 +134,7 @@ hold and more setup at every level):
    * - Verdict
      - SIGNOFF PASS, 28
      - SIGNOFF PASS, 28
-     - SIGNOFF PASS, 29 (with ``--record``)
+     - SIGNOFF PASS, 29 with ``--record``; 30 in the third start
 
 The top's worst setup path is the luma TVALID input above (+7.7 ps at SS);
 its worst hold, bank 2's write data at FF (+5.1 ps). Clock insertion of the
@@ -192,17 +192,24 @@ Third start
 -----------
 
 ``make -j2 signoff`` was started a third time at 10:17 on the same build
-folder, at commit 9ea2d98, with every stage's key unchanged, so that it
-runs the partitions' and the top's sign-off and the checks in one go. It
-was still running when this record was first written.
+folder, at commit 9ea2d98. Every stage's key was unchanged, so it ran the
+partitions' and the top's sign-off and then the checks and their bad
+cases, and ended with exit code 0 after 3955 s (65 min)::
+
+  SIGNOFF PASS kpn_app: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS kpn_gen: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS kpn_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's 30 include ``record``, now against its renewed row. The checks
+read the figures given above.
 
 What was not done
 -----------------
 
-* ``make signoff`` did not complete in one go on this build before the
-  figures above were written: the first start was stopped for the setup
-  patch, the second stopped at the top's ``record`` check, and the
-  pieces were run by their own targets.
+* The build was not made by one uninterrupted ``make signoff`` from an
+  empty folder: the first start was stopped for the setup patch, and the
+  second stopped at the top's ``record`` check. The third start ran the
+  whole target on the kept stages.
 * The partitions' views still carry the late derate of their constraints
   (runs/015).
 * The placer's ``optimize_mirroring`` is not repeatable (one cell in 6,000

@@ -282,7 +282,7 @@ standard cells without taps and macros.
      - :doc:`015-top-trunk-spares`
    * - clean-3
      - all
-     - make signoff from a clean clone (commits 307064a, a48a967): every level to GDS; partitions PASS (28); top FAIL on record only, then PASS (29) with --record; checks and bad cases pass
+     - make signoff from a clean clone (commits 307064a, a48a967, 9ea2d98): every level to GDS; top FAIL on record only, row renewed with --record; third start PASS at every level (28, 28, 30) with the checks and bad cases
      - gen +13.5, app +4.6, top +7.7
      - 0
      - gen +7.4, app +6.9, top +5.1

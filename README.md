@@ -22,21 +22,22 @@ the RTL is frozen at commit `75f6467`. The build of record is the clean
 checkout of runs/016: every level rebuilt from its RTL to GDS by the
 scripts of commit `a48a967` in an empty build folder, at the pinned thread
 counts. Every level passes its full sign-off run in both modes (kpn_gen 28
-checks, kpn_app 28, kpn_top 29 with DRC and LVS of the merged GDS), and
+checks, kpn_app 28, kpn_top 30 with DRC and LVS of the merged GDS), and
 `signoff/pending` is empty. The project's own checks pass on that build,
 each with its bad case failing as it must: flat timing across the
 hierarchy in both modes at SS and FF, the slot path, clock skew and
 insertion, spare cells, SLVT share, scan shift, the four-state reset
 simulation, partition utilization, channels and the M7 reservation.
 
-`make signoff` ran in three pieces on that build (runs/016): the make run
-itself rebuilt every level and passed both partitions' sign-off, but the
-top's sign-off failed only its `record` check, because runs/signoff.csv
-still held the setup slack of the earlier top (+27.4 ps against +7.7 ps);
-the top's sign-off was then run again with `--record`, and the checks and
-their bad cases by their own make targets. The top's patch stage now also
-repairs setup by cell size (commit `a48a967`), for a miss of 1.9 ps at SS
-that the hold stage left in this rebuild.
+`make signoff` ran three times on that build (runs/016). The first start
+was stopped in the top's patch stage, which now also repairs setup by cell
+size (commit `a48a967`), for a miss of 1.9 ps at SS that the hold stage
+left in this rebuild. The second passed both partitions' sign-off, but the
+top's failed only its `record` check, because runs/signoff.csv still held
+the setup slack of the earlier top (+27.4 ps against +7.7 ps); that row
+was renewed with `--record`. The third ran the whole target on the kept
+stages and passed: every level's sign-off (the top with 30 checks, `record`
+among them), the project's checks and their bad cases.
 
 Each level's sessions run at the thread counts of the recorded builds
 (kpn_gen 4 and 5 for detailed routing, kpn_app 4, kpn_top 6), unless
@@ -75,9 +76,10 @@ review or a failing test, and its own record in `runs/`.
 
 ## Open items
 
-- `make signoff` has not yet passed in one uninterrupted run: on the build
-  of runs/016 it ran in three pieces (see Status); a third start with the
-  renewed record row is described in runs/016.
+- The build of record was not made by one uninterrupted `make signoff`
+  from an empty folder: its first start was stopped for the setup patch
+  and its second at the record check; the third passed on the kept stages
+  (runs/016).
 - The partitions' timing views are written with the late derate of their
   constraints, which the top applies again. The top's patch stage undoes it
   for hold, but the hold stage and the top's sign-off time partition outputs
