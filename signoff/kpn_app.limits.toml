@@ -24,3 +24,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"
+max = 13250                   # outline at RTL freeze: 64.37 x 205.20 um at 52% utilization

@@ -24,3 +24,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"
+max = 15200                   # outline at RTL freeze: 155.95 x 97.20 um at 52% utilization

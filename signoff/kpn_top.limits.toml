@@ -65,4 +65,8 @@ load_ff = 4.0
 
 [[goal]]
 figure = "bench_pixels_per_kclock"
-min = 800                     # 20 multipliers a tile; 1000 at 25
+min = 1000                    # one pixel per clock within a row, 25 multipliers a tile
+
+[[goal]]
+figure = "die_area_um2"
+max = 104200                  # outline at RTL freeze: 469.15 x 221.40 um from the partitions at 52%
