@@ -188,3 +188,28 @@ check-clock-bad: $(call timing_seq_libs,tt)
 .PHONY: check-timing check-timing-bad
 check-timing: check-stitch check-flat check-clock
 check-timing-bad: check-stitch-bad check-flat-bad check-clock-bad
+
+# Boundary paths of the top on the partitions' views against flat timing
+# The flat session lists the worst paths across a block's edge, and a session
+# of the top on the views times the same paths through the same nets.
+VIEW_COMPARE := $(TIMING_DIR)/views
+view_env = LIBERTY="$(call timing_libs,$(1)) $(foreach level,kpn_gen kpn_app,$(BUILD)/$(level)/abstract/$(level)_$(1).lib)" \
+  NETLISTS="$(TIMING_NETLIST_kpn_top)" SPEF_TOP="$(call timing_spef,kpn_top,$(1))" SPEF_BLOCKS= SPEF_OPTIONAL= \
+  TOP=kpn_top CORNER=$(1) SIDE=$(2) SDC=$(call sdc_of,kpn_top,func) LIST=$(VIEW_COMPARE)/$(1)_$(2).list
+
+define view_compare_rules
+.PHONY: check-views-$(1)-$(2)
+check-views-$(1)-$(2): $(call timing_seq_libs,$(1))
+	@mkdir -p $(VIEW_COMPARE)
+	@$(call stitch_spef,$(1))
+	@echo "views: kpn_top $(1) $(2), logs in $(VIEW_COMPARE)"
+	@$(call flat_env,func,$(1)) SPEF_FLAT=$(call flat_spef,$(1)) ROLE=flat SIDE=$(2) LIST=$(VIEW_COMPARE)/$(1)_$(2).list \
+	  $(TIMING_STA) checks/view_compare.tcl 2>&1 | tee $(VIEW_COMPARE)/$(1)_$(2)_flat.log | grep "^views:"
+	@$(call view_env,$(1),$(2)) ROLE=view $(TIMING_STA) checks/view_compare.tcl 2>&1 | \
+	  tee $(VIEW_COMPARE)/$(1)_$(2)_views.log | grep "^views:"
+endef
+$(eval $(call view_compare_rules,ss,max))
+$(eval $(call view_compare_rules,ff,min))
+
+.PHONY: check-views
+check-views: check-views-ss-max check-views-ff-min

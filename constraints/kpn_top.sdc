@@ -13,6 +13,21 @@ source constraints/kpn_common.sdc
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
 
+# Derate the partitions' views where they stand for the partitions
+# A view holds the late delays of its arcs without derates, and its timing checks
+# are scalars taken at an ideal input slew, which the derates above do not reach.
+# Against flat timing, the top read hold across the partitions' edges 7 to 12 ps
+# better at FF, and setup on their outputs 3.5 ps better at SS. The views' early
+# delays are derated to 0.90, their late delays to 1.06 and their hold checks to
+# 1.10, which brings the top within 5 ps of flat timing on those paths, mostly on
+# the pessimistic side. Flat timing reads the partitions' netlists and skips this.
+set views [get_lib_cells -quiet {*/kpn_gen */kpn_app}]
+if {[llength $views]} {
+  set_timing_derate -early -cell_delay 0.90 $views
+  set_timing_derate -late -cell_delay 1.06 $views
+  set_timing_derate -early -cell_check 1.10 $views
+}
+
 # Port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -77,9 +77,10 @@ proc detailed_placement {args} {
 #   the channel, because the count and its compare close a loop through the drain in
 #   one clock. Left to the placer, tile 3's count went beside tile 3 with its take
 #   register, and the loop missed setup by 421 ps on global-route wires.
-# A block of the luma stage's registers at the west port was tried too. It crowded
-# the channel's mouth, and the feature buffer's paths there missed setup by 733 ps
-# on global-route wires.
+# Blocks of the luma stage's registers at the west port were tried twice. The whole
+# stage crowded the channel's mouth, and the feature buffer's paths there missed
+# setup by 733 ps on global-route wires. Its 15 port registers alone left the
+# position counters at the gap, and TVALID to TREADY then missed by 246 ps.
 set setting(register_blocks) {
   features {^u_features\.(tile\[[0-9]\]\.(sent_count|taken_seen)|side\[[0-9]\]\.drained|read_pointer|write_pointer|count)} gap
 }

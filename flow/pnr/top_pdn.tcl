@@ -118,8 +118,13 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Banks
 # M5 straps over each bank land on its M4 rails and reach the top's M6 straps.
+# The core grid stops half a row inside the placement halo above and below a bank,
+# as in the partitions. With the full halo, the M1 rail along the lower edge of
+# bank 1's halo got no via from the core's M5 straps under the halo and drew its
+# current from the east lane's strap at its west end alone: 1.94% of VSS drop.
+set bank_halo_y [expr {$plan(macro_halo_y) - $plan(row_height) / 2}]
 define_pdn_grid -name banks -macro -cells fakeram7_256x256 \
-  -halo [list $plan(macro_halo_x) $plan(macro_halo_y) $plan(macro_halo_x) $plan(macro_halo_y)]
+  -halo [list $plan(macro_halo_x) $bank_halo_y $plan(macro_halo_x) $bank_halo_y]
 add_pdn_stripe -grid banks -layer M5 -width $plan(m5_width) -spacing $plan(m5_spacing) \
   -pitch $plan(m5_pitch) -offset $plan(m5_offset)
 add_pdn_connect -grid banks -layers {M4 M5}

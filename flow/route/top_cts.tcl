@@ -250,13 +250,19 @@ estimate_parasitics -placement
 report_partition_arrival $build_dir/cts_partitions_tree.rpt
 report_stage $build_dir/cts_tree.rpt
 
+# Stitch the top's chains again by clock tap and gate
+source $flow_dir/scan.tcl
+source $route_dir/top_scan.tcl
+restitch_by_group [dict get $setting(chains) clk]
+estimate_parasitics -placement
+
 # Repair setup, then hold at both corners
-# The top repairs hold only here, so its margin covers what the trunk's second
-# balance and routing take away: the first routed top lost 11 to 15 ps at FF on
-# short scan paths between taps. With the staging registers of the present RTL,
-# 1,401 endpoints (most of them scan inputs) took more buffers than a fifth of
-# the cells, so the cap is raised.
-set tree(hold_margin) 15
+# The margin covers what the trunk's second balance and routing take away: the
+# first routed top lost 11 to 15 ps at FF on short scan paths between taps, and
+# took a margin of 15 ps here. With the chains in tap order, few hops cross taps.
+# With the staging registers of the present RTL, 1,401 endpoints (most of them
+# scan inputs) took more buffers than a fifth of the cells, so the cap is raised.
+set tree(hold_margin) 10
 progress "repair setup"
 repair_timing -setup -setup_margin $tree(setup_margin) -repair_tns 100
 progress "repair hold"

@@ -98,6 +98,7 @@ if {$setup_wns < $global(setup_margin)} {
 # the pins over the limit less a margin for detailed routing, strengthens their
 # drivers, legalizes and routes the changes globally again.
 source $route_dir/top_repair.tcl
+source $route_dir/top_strip.tcl
 set global(slew_limit) 320
 set global(slew_margin) 15
 set global(slew_steps) 3
@@ -106,8 +107,24 @@ set global(slew_buffer) BUFx12f_ASAP7_75t_[primary_vt]
 set limit [expr {$global(slew_limit) * (1 - $global(slew_margin) / 100.0)}]
 progress "slew repair"
 puts "Slew at ff to ss: [llength [slew_pins $global(slew_limit)]] pins over $global(slew_limit) ps, [llength [slew_pins $limit]] over [format %.0f $limit] ps"
+puts "Strong drivers before slew repair: [strong_drivers]"
+
+# Take nets across the application through repeaters in the strip
+# The nets are judged on global-route wires, and the new cells' wires are then
+# estimated from placement: each buffer inserted on global-route parasitics routed
+# its nets again, about 3 s a buffer.
+set ::slew_before_edits {estimate_parasitics -placement}
+global_route -start_incremental
+lassign [strip_repeaters $limit $global(slew_buffer) strip_global] strip_cells strip_nets
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/global_strip.congestion.rpt
+estimate_parasitics -global_routing
+puts "Strip repeaters: [llength $strip_cells] buffers, [llength [slew_pins $limit]] pins left over [format %.0f $limit] ps"
+
+# Size drivers that set the slew, and split the nets whose wire sets it
+set ::slew_driver_share 0.5
 set slew_resized {}
-set slew_inserted {}
+set slew_inserted $strip_cells
 for {set round 0} {$round < $global(slew_rounds)} {incr round} {
   global_route -start_incremental
   lassign [repair_slew_round $limit $global(slew_steps) $global(slew_buffer) slew_global] resized inserted touched
@@ -121,8 +138,29 @@ for {set round 0} {$round < $global(slew_rounds)} {incr round} {
     break
   }
 }
+# Sharpen the edges at the partitions' inputs
+# On the tiles' scan inputs, port buffers drove up to 300 ps of slew, and the top
+# read setup there 48 ps better than flat timing.
+set global(partition_slew) 100
+for {set round 0} {$round < $global(slew_rounds)} {incr round} {
+  set pins [partition_input_pins $global(partition_slew)]
+  if {[llength $pins] == 0} {
+    break
+  }
+  global_route -start_incremental
+  lassign [repair_slew_round $global(partition_slew) 2 $global(slew_buffer) slew_edge $pins] resized inserted touched
+  lappend slew_resized {*}$resized
+  lappend slew_inserted {*}$inserted
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/global_slew.congestion.rpt
+  estimate_parasitics -global_routing
+  puts "Partition inputs round $round: [llength $pins] pins over $global(partition_slew) ps, [llength $resized] drivers resized, [llength $inserted] buffers"
+}
+puts "Partition inputs: [llength [partition_input_pins $global(partition_slew)]] pins left over $global(partition_slew) ps"
+
 set_max_transition $global(slew_limit) [current_design]
 puts "Slew repair: [llength [lsort -unique $slew_resized]] drivers resized, [llength $slew_inserted] buffers, [llength [slew_pins $global(slew_limit)]] pins over $global(slew_limit) ps"
+puts "Strong drivers after slew repair: [strong_drivers]"
 lassign [corner_slack ss max] setup_wns setup_tns setup_failing
 puts [format "Setup at ss after slew repair: %.1f ps, %.1f ps total, %d endpoints" $setup_wns $setup_tns $setup_failing]
 

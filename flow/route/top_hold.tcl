@@ -18,13 +18,12 @@ set hold(buffer) BUFx2_ASAP7_75t_[primary_vt]
 set hold(chain) 5
 
 # Partition inputs
-# Flat timing reads hold inside a partition a few picoseconds worse than the top
-# does on its view, and on the scan inputs of the tiles far worse: on the views
-# read from the final wires, flat timing of the top of runs/011 missed hold by 10.3
-# to 17.1 ps at FF from the top's scan ports to each tile's first scan flop, where
-# the top met it, and met every other partition input.
-set hold(partition_extra) 5
-set hold(scan_extra) 22
+# The views' hold checks are derated in the top's constraints, which bring them
+# within a few picoseconds of flat timing. Before that, flat timing of the top of
+# runs/011 missed hold by 10.3 to 17.1 ps at FF from the top's scan ports to each
+# tile's first scan flop, where the top met it, and these margins were 5 and 22 ps.
+set hold(partition_extra) 3
+set hold(scan_extra) 3
 
 # Port registers
 # Sign-off holds every register on a port path within 5% of the period (42.1 ps)
@@ -44,40 +43,14 @@ set hold(slew_buffer) BUFx12f_ASAP7_75t_[primary_vt]
 set hold(port_buffer) BUFx4f_ASAP7_75t_[primary_vt]
 set hold(iterations) 24
 
-file delete -force $build_dir/hold.odb $build_dir/hold.drc.rpt $build_dir/hold_after.rpt
+file delete -force $build_dir/hold.odb $build_dir/hold.drc.rpt $build_dir/hold_after.rpt $build_dir/hold_unrouted.odb \
+  $build_dir/hold_restart.pins
 
 read_db $build_dir/eco.odb
 read_corners $route_corners
 restrict_cells
 
-# Extracted wires, then the constraints
-# As in the repair stage, the SPEF is read once before the constraints, whose port
-# budgets take their reference register from it, and once after them.
-proc read_extracted {spef} {
-  global route_corners
-  if {![file exists $spef]} {
-    error "hold: no parasitics in $spef"
-  }
-  foreach corner $route_corners {
-    read_spef -corner $corner $spef
-  }
-  read_tree_constraints
-  foreach corner $route_corners {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_corners {file} {
-  set out [open $file w]
-  foreach {corner delay check} {ss max setup tt max setup ff max setup ss min hold tt min hold ff min hold} {
-    lassign [corner_slack $corner $delay] wns tns failing
-    puts $out [format "%s_wns_%s_ps %.1f" $check $corner $wns]
-    puts $out [format "%s_tns_%s_ps %.1f" $check $corner $tns]
-    puts $out "${check}_failing_endpoints_$corner $failing"
-  }
-  close $out
-  puts [file_text $file]
-}
+source $route_dir/top_droute.tcl
 
 read_extracted $build_dir/eco.spef
 report_corners $build_dir/hold_before.rpt
@@ -240,6 +213,65 @@ dict for {name values} $offsets {
 if {[dict size $offsets]} {
   puts [format "skew: %d delay buffers, %d port registers, worst %+.1f ps off the mean (%s)" [llength $skew_cells] [dict size $offsets] $worst $where]
 }
+
+# Delay the clock of stream registers that meet their input budget narrowly
+# The luma stage's registers stand at the gap between the west banks, 160 ps of
+# wire from the west pins, on a tap that arrives 81 ps before the register that the
+# port budgets refer to: s_axis_luma_tvalid met u_luma.luma_sof_reg by 7.7 ps at SS
+# in runs/016. Such a register gets a delay buffer at its clock pin while its input
+# path stays under the target and the paths that it launches keep the target.
+set stream(target) 20
+set stream(room) 20
+set stream(rounds) 4
+set stream(ports) {s_axis_luma_tvalid s_axis_luma_tlast s_axis_luma_tuser s_axis_feat_tvalid s_axis_feat_tlast s_axis_feat_tuser}
+proc worst_setup {args} {
+  set path [lindex [find_timing_paths -path_delay max -scenes ss -group_path_count 1 -endpoint_path_count 1 {*}$args] 0]
+  return [expr {$path eq "" ? "inf" : [get_property $path slack]}]
+}
+set stream_cells {}
+for {set round 0} {$round < $stream(rounds)} {incr round} {
+  set narrow {}
+  foreach path [find_timing_paths -from [get_ports $stream(ports)] -path_delay max -scenes ss -slack_max $stream(target) \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} {
+      dict set narrow [get_full_name [$pin instance]] [get_property $path slack]
+    }
+  }
+  set delayed 0
+  dict for {name slack} $narrow {
+    set clock_pin [get_pins -quiet [string map {\\ {}} $name]/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set launched [worst_setup -from $clock_pin]
+    if {$launched < $stream(target) + $stream(room)} {
+      puts [format "stream: %s input %.1f ps, launches at %.1f ps, clock left" $name $slack $launched]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$clock_pin instance]]
+    set iterm [$inst findITerm CLK]
+    set box [$iterm getBBox]
+    set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set original [[$iterm getNet] getName]
+    set index [llength $skew_cells]
+    insert_buffer -buffer_cell $skew(buffer) -load_pins $clock_pin -location $location \
+      -buffer_name clock_skew_$index -net_name clock_skew_net_$index
+    set net [$iterm getNet]
+    $net setSigType CLOCK
+    set cell [net_driver $net]
+    lappend skew_cells [$cell getName]
+    lappend stream_cells [$cell getName]
+    lappend touched $original [$net getName]
+    puts [format "stream: %s input %.1f ps, launches at %.1f ps, delay buffer %s" $name $slack $launched [$cell getName]]
+    incr delayed
+  }
+  if {$delayed == 0} {
+    break
+  }
+}
+puts [format "stream: %d delay buffers, worst stream input %.1f ps at ss" [llength $stream_cells] \
+  [worst_setup -from [get_ports $stream(ports)]]]
 
 # Buffer the input ports
 # Sign-off wants a buffer between each input port and its logic. Repair after the
@@ -437,96 +469,21 @@ if {[llength $lost]} {
 }
 connect_supplies
 global_route -end_incremental -congestion_report_file $build_dir/hold_congestion.rpt
-set route_start [clock seconds]
-set_thread_count $route(threads)
 
-# Route, taking up pins that lose their access
-# The router can stop with DRT-1231 on a pin of an untouched net beside a new
-# cell (a tile's skid register here). The error names the pin only in the log,
-# so the log is read back, the pin's net loses its wires too, and the route
-# starts again.
-set log_file $build_dir/hold.log
-for {set attempt 0} {1} {incr attempt} {
-  set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
-  if {![catch {detailed_route -output_drc $build_dir/hold.drc.rpt -droute_end_iter $hold(iterations) -verbose 1} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt >= 5} {
-    error $message
-  }
-  flush stdout
-  set log [open $log_file]
-  seek $log $log_start
-  set text [read $log]
-  close $log
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0} {
-    error "hold: DRT-1231 without a pin in $log_file"
-  }
-  foreach {line pin} $pins {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [[block] findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [[block] findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "hold: no instance $name for the pin without access"
-    }
-    set term [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
-    set net [$term getNet]
-    puts "hold: $pin has no access point, [$net getName] is routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-set_thread_count $threads
-set route_seconds [expr {[clock seconds] - $route_start}]
-set violations [route_violations $build_dir/hold.drc.rpt]
-puts "hold: router_violations $violations, detailed route $route_seconds s"
-if {$violations > 0} {
-  error "hold: $violations routing violations remain after $hold(iterations) iterations, see $build_dir/hold.drc.rpt"
-}
-
-# Fill and supplies
-# global_connect passes over dont_touch instances, so the spares' flag is lifted
-# for it.
-progress "fill"
-filler_placement $route(fill)
-set spares {}
-foreach inst [[block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend spares $inst
-    $inst setDoNotTouch 0
-  }
-}
-connect_supplies
-foreach inst $spares {
-  $inst setDoNotTouch 1
-}
-check_placement -verbose
-write_db $build_dir/hold.odb
-
-# Time the result on fresh extraction
-# Extraction drops the router's patches from this session's wires, so it comes
-# after the database is written.
-progress "extraction"
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/hold.spef
-read_extracted $build_dir/hold.spef
-report_corners $build_dir/hold_after.rpt
-set out [open $build_dir/hold_after.rpt a]
+# Route, and finish the stage here or in the restart session
+set out [open $build_dir/hold_changes.rpt w]
 puts $out "hold_endpoints [dict size $endpoints]"
 puts $out "hold_cells [llength $added] $hold(buffer)"
 puts $out "slew_repaired_cells [llength $repaired]"
 puts $out "skew_cells [llength $skew_cells] $skew(buffer)"
 puts $out "port_buffer_cells [llength $port_buffer_cells] $hold(port_buffer)"
 puts $out "rerouted_nets [llength $touched]"
-puts $out "router_violations $violations"
-puts $out "router_runtime_s $route_seconds"
 close $out
-puts [file_text $build_dir/hold_after.rpt]
+if {[route_changes hold $hold(iterations)]} {
+  stage_end
+  return
+}
+finish_routed hold $hold(iterations)
 lassign [corner_slack ss max] setup_wns
 if {$setup_wns < $hold(setup_margin)} {
   puts "hold: setup at ss is [format %.1f $setup_wns] ps, under the margin of $hold(setup_margin) ps"

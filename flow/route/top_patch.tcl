@@ -18,53 +18,14 @@ set patch(buffer) BUFx2_ASAP7_75t_[primary_vt]
 set patch(chain) 3
 set patch(iterations) 24
 
-file delete -force $build_dir/patch.odb $build_dir/patch.drc.rpt $build_dir/patch_after.rpt
+file delete -force $build_dir/patch.odb $build_dir/patch.drc.rpt $build_dir/patch_after.rpt $build_dir/patch_unrouted.odb \
+  $build_dir/patch_restart.pins
 
 read_db $build_dir/hold.odb
 read_corners $route_corners
 restrict_cells
 
-# Extracted wires before and after the constraints, as in the hold stage
-proc read_extracted {spef} {
-  global route_corners
-  if {![file exists $spef]} {
-    error "patch: no parasitics in $spef"
-  }
-  foreach corner $route_corners {
-    read_spef -corner $corner $spef
-  }
-  read_tree_constraints
-  foreach corner $route_corners {
-    read_spef -corner $corner $spef
-  }
-  undo_view_derate
-}
-
-# Time the partitions' arcs early without their own late derate
-# A partition's view is written with the constraints' late derate in every arc, and
-# the top derates the arc again. At FF the tile's outputs came out about 5% (9 ps)
-# late, and flat timing found hold misses of up to 1.2 ps into bank 1 that this
-# stage had read as +4.5 ps. The early derate of a partition is therefore
-# 0.95 / 1.05 here.
-set patch(view_early_derate) [expr {0.95 / 1.05}]
-proc undo_view_derate {} {
-  global patch setting
-  foreach block $setting(blocks) {
-    set_timing_derate -early -cell_delay $patch(view_early_derate) [get_lib_cells */$block]
-  }
-}
-
-proc report_corners {file} {
-  set out [open $file w]
-  foreach {corner delay check} {ss max setup tt max setup ff max setup ss min hold tt min hold ff min hold} {
-    lassign [corner_slack $corner $delay] wns tns failing
-    puts $out [format "%s_wns_%s_ps %.1f" $check $corner $wns]
-    puts $out [format "%s_tns_%s_ps %.1f" $check $corner $tns]
-    puts $out "${check}_failing_endpoints_$corner $failing"
-  }
-  close $out
-  puts [file_text $file]
-}
+source $route_dir/top_droute.tcl
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -299,83 +260,17 @@ foreach name $touched {
 }
 connect_supplies
 global_route -end_incremental -congestion_report_file $build_dir/patch_congestion.rpt
-set route_start [clock seconds]
-set_thread_count $route(threads)
 
-# Route, taking up pins that lose their access, as in the hold stage
-set log_file $build_dir/patch.log
-for {set attempt 0} {1} {incr attempt} {
-  set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
-  if {![catch {detailed_route -output_drc $build_dir/patch.drc.rpt -droute_end_iter $patch(iterations) -verbose 1} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt >= 5} {
-    error $message
-  }
-  flush stdout
-  set log [open $log_file]
-  seek $log $log_start
-  set text [read $log]
-  close $log
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0} {
-    error "patch: DRT-1231 without a pin in $log_file"
-  }
-  foreach {line pin} $pins {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [[block] findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [[block] findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "patch: no instance $name for the pin without access"
-    }
-    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-    puts "patch: $pin has no access point, [$net getName] is routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-set_thread_count $threads
-set route_seconds [expr {[clock seconds] - $route_start}]
-set violations [route_violations $build_dir/patch.drc.rpt]
-puts "patch: router_violations $violations, detailed route $route_seconds s"
-if {$violations > 0} {
-  error "patch: $violations routing violations remain, see $build_dir/patch.drc.rpt"
-}
-
-# Fill and supplies, the spares' flag lifted for global_connect
-progress "fill"
-filler_placement $route(fill)
-set spares {}
-foreach inst [[block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend spares $inst
-    $inst setDoNotTouch 0
-  }
-}
-connect_supplies
-foreach inst $spares {
-  $inst setDoNotTouch 1
-}
-check_placement -verbose
-write_db $build_dir/patch.odb
-
-# Time the result on fresh extraction
-progress "extraction"
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/patch.spef
-read_extracted $build_dir/patch.spef
-report_corners $build_dir/patch_after.rpt
-set out [open $build_dir/patch_after.rpt a]
+# Route, and finish the stage here or in the restart session
+set out [open $build_dir/patch_changes.rpt w]
 puts $out "patch_endpoints [dict size $endpoints]"
 puts $out "patch_cells [llength $added]"
 puts $out "slew_resized_cells [llength $resized]"
-puts $out "slew_pins_over_limit [llength [slew_pins $patch(slew_limit)]]"
 puts $out "rerouted_nets [llength $touched]"
-puts $out "router_violations $violations"
-puts $out "router_runtime_s $route_seconds"
 close $out
+if {[route_changes patch $patch(iterations)]} {
+  stage_end
+  return
+}
+finish_routed patch $patch(iterations)
 stage_end

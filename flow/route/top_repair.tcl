@@ -53,12 +53,61 @@ proc net_driver {net} {
 }
 
 set ::slew_index 0
+set ::slew_driver_share 0.0
+set ::slew_before_edits {}
+set ::slew_wire_nets {}
+
+# Worst slew at a driver's output pin on a net, in ps
+proc driver_slew {driver net} {
+  foreach term [$driver getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] eq $net} {
+      set name [string map {\\ {}} "[$driver getName]/[[$term getMTerm] getName]"]
+      return [get_property [get_pins $name] slew_max]
+    }
+  }
+  return 0.0
+}
+
+# Repeater halfway between a driver and the centre of its loads, taking them all
+proc wire_repeater {driver net sta_net buffer prefix} {
+  set loads {}
+  set x 0.0
+  set y 0.0
+  set driver_at ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set point [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[$iterm isOutputSignal]} {
+      set driver_at $point
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+  }
+  if {$driver_at eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set count [llength $loads]
+  set location [list [expr {([lindex $driver_at 0] + $x / $count) / 2}] [expr {([lindex $driver_at 1] + $y / $count) / 2}]]
+  set load_pins [get_pins -of_objects $sta_net -filter "direction==input"]
+  incr ::slew_index
+  if {[catch {insert_buffer -buffer_cell $buffer -load_pins $load_pins -location $location \
+      -buffer_name ${prefix}_$::slew_index -net_name ${prefix}_net_$::slew_index} message]} {
+    puts "slew: no repeater after [$driver getName]: $message"
+    return ""
+  }
+  return [net_driver [[lindex $loads 0] getNet]]
+}
 
 # One round of repair: returns {resized inserted touched}, lists of instance and
 # net names. Pins on nets driven by a port are left to the port buffers.
-proc repair_slew_round {limit steps buffer prefix} {
+proc repair_slew_round {limit steps buffer prefix {pins ""}} {
+  if {$pins eq ""} {
+    set pins [slew_pins $limit]
+  }
   set nets {}
-  foreach pin [slew_pins $limit] {
+  foreach pin $pins {
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
     if {$net eq ""} {
       continue
@@ -67,19 +116,45 @@ proc repair_slew_round {limit steps buffer prefix} {
     if {[$db_net getSigType] eq "CLOCK"} {
       continue
     }
-    dict set nets [$db_net getName] [list $net $db_net]
+    set driver [net_driver $db_net]
+    set slew [expr {$driver eq "NULL" ? 0.0 : [driver_slew $driver $db_net]}]
+    dict set nets [$db_net getName] [list $net $db_net $slew]
   }
+
+  # Judge every net before the first change, which may switch the parasitics
+  uplevel #0 $::slew_before_edits
   set resized {}
   set inserted {}
   set touched {}
   dict for {name pair} $nets {
-    lassign $pair sta_net net
+    lassign $pair sta_net net slew
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       continue
     }
     set master [[$driver getMaster] getName]
     set larger [larger_cell $master $steps]
+
+    # Split a net whose wire sets the slew
+    # A buffer or inverter whose own output stays well under the limit cannot make
+    # its far loads faster by size: in runs/016 the global stage sized 130 such
+    # drivers, some to BUFx24, and the hold stage's repeaters mended them later. A
+    # repeater halfway to the loads takes them instead.
+    if {$larger ne "" && $slew < $::slew_driver_share * $limit} {
+      set repeater [wire_repeater $driver $net $sta_net $buffer $prefix]
+      if {$repeater ne ""} {
+        puts [format "slew: %s (%s) drives at %.0f ps, repeater %s" [$driver getName] $master $slew [$repeater getName]]
+        lappend ::slew_wire_nets $name
+        lappend inserted [$repeater getName]
+        foreach term [$repeater getITerms] {
+          if {([$term isInputSignal] || [$term isOutputSignal]) && [$term getNet] ne "NULL"} {
+            lappend touched [[$term getNet] getName]
+          }
+        }
+        lappend touched [$net getName]
+        continue
+      }
+    }
     if {$larger ne ""} {
       replace_cell [$driver getName] $larger
       puts "slew: [$driver getName] $master to $larger"
@@ -128,4 +203,39 @@ proc repair_slew_round {limit steps buffer prefix} {
     }
   }
   return [list $resized $inserted [lsort -unique $touched]]
+}
+
+# Count of signal buffers of BUFx12 and above
+proc strong_drivers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUFx(12|12f|16f|24)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Partition inputs over a slew limit in ps
+# A view's timing checks are taken at an ideal input slew, so a slow edge at a
+# partition's pin hides the delay that it adds inside.
+proc partition_input_pins {limit} {
+  global setting
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $setting(blocks)} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+      if {[get_property $pin slew_max] > $limit} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
 }

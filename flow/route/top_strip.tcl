@@ -47,7 +47,7 @@ proc leg_positions {x from_y to_y leg} {
   return $positions
 }
 
-proc strip_repeaters {limit buffer prefix {leg 90}} {
+proc strip_repeaters {limit buffer prefix {leg 90} {pins ""}} {
   set app [lindex [lmap inst [macros] {expr {[[$inst getMaster] getName] eq "kpn_app" ? $inst : [continue]}}] 0]
   set box [$app getBBox]
   set west [um [$box xMin]]
@@ -56,7 +56,10 @@ proc strip_repeaters {limit buffer prefix {leg 90}} {
   set inserted {}
   set touched {}
   set nets {}
-  foreach pin [slew_pins $limit] {
+  if {$pins eq ""} {
+    set pins [slew_pins $limit]
+  }
+  foreach pin $pins {
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
     if {$net ne ""} {
       set db_net [sta::sta_to_db_net $net]
@@ -65,6 +68,7 @@ proc strip_repeaters {limit buffer prefix {leg 90}} {
       }
     }
   }
+  uplevel #0 $::slew_before_edits
   dict for {name net} $nets {
     lassign [far_loads $net $west $east] x driver_y far
     if {[llength $far] == 0 || [llength [$net getBTerms]] > 0} {
