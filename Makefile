@@ -8,6 +8,7 @@ include checks.mk
 include checks/timing.mk
 include flow/top.mk
 include flow/respin.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all
