@@ -9,6 +9,7 @@ include checks/timing.mk
 include flow/top.mk
 include flow/respin.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all

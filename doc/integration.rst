@@ -260,3 +260,25 @@ Revision B
 of revision A unchanged. Its ``respin`` folder holds the respin scripts
 of ``flow/respin`` and the patches of ``eco/`` when the checkout has them.
 The spare maps of revision B mark the spares that the respin uses.
+
+Stepping with the kernel-wait bit alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rounding of revision B awaits picture-quality approval,
+so a stepping can go out with the kernel-wait bit alone. That stepping is
+revision A with STATUS bit 2 as KERNEL_WAIT. The filtered luma still
+truncates, both partitions keep their base layouts, and only the top's
+metal from M1 up changes. Its sources are the copies that ``make
+eco-sticky`` patches with the sticky patches alone, and ``make
+bench-eco-sticky`` runs every run of the bench on them. Its layout is the
+top's respin (``make respin-top``) merged with the base layouts of both
+partitions, which you get by giving ``RESPIN_TOP_BLOCKS`` the base GDS of
+``kpn_gen`` and ``kpn_app``, since by default the top's respin merges the
+application's revision. No sign-off configuration is written for this
+stepping. ``signoff/kpn_top_b.toml`` names the application's revision, so
+the stepping needs a copy of it that names the base application's views,
+layout and report, with a design description on the sticky copy, before it
+can be signed off. ID reads 0x4B504E01 in every stepping, so software that
+relies on KERNEL_WAIT must learn the stepping from the system, not from a
+register. Software written for revision A that compares STATUS with 0 must
+mask bit 2, which now reads 1 after a wait.

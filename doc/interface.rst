@@ -238,7 +238,59 @@ STATUS
    LUMA_FRAMING and FEAT_FRAMING are set when a beat of that stream breaks
    the framing rule, and are cleared by writing 1. A framing error in the
    cycle that clears the bit leaves it set. Bit 2 is reserved for the
-   kernel-wait bit of the respin and reads 0.
+   kernel-wait bit of the respin and reads 0 in revision A (see
+   `Revision B`_).
+
+Revision B
+----------
+
+Revision B, the metal-only respin, has the ports, the register map, the
+reset values and the timing of revision A. It differs in the filtered luma
+and in STATUS bit 2, which becomes KERNEL_WAIT. ID reads 0x4B504E01 in both
+revisions, so software cannot tell them apart by a register.
+
+A STATUS read returns KERNEL_WAIT as it stands at the clk edge at which the
+core takes the read. Edge k below is a rising edge of clk.
+
+.. list-table:: Differences at the ports and registers
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Port or register
+     - Revision A
+     - Revision B
+   * - ``m_axis_filt_tdata[9:0]``
+     - min(floor(P / 256), 1023)
+     - min(floor((P + 128) / 256), 1023)
+   * - STATUS bit 2
+     - reserved, reads 0
+     - KERNEL_WAIT, RO, reset value 0
+   * - KERNEL_WAIT set
+     - never
+     - at edge k when ``s_axis_luma_tvalid`` is high and
+       ``s_axis_luma_tready`` is low while the core runs. A read taken at
+       edge k+2 or later returns 1.
+   * - KERNEL_WAIT cleared
+     - never set
+     - when the first beat of a luma frame is accepted at edge a. A read
+       taken at edge a+3 or later returns 0 until the next wait.
+   * - write of 1 to STATUS bit 2
+     - no effect
+     - no effect
+   * - ``rst_n`` alone
+     - STATUS bit 2 reads 0
+     - KERNEL_WAIT is cleared with the rest of STATUS. A STATUS read in the
+       first pclk cycle after ``rst_n`` rises completes with PSLVERR while
+       the pclk side still sees the core in reset, and otherwise returns
+       bit 2 at 0.
+   * - ``presetn`` alone
+     - STATUS bit 2 reads 0
+     - KERNEL_WAIT keeps its value, because the core keeps running. A
+       STATUS read in the first pclk cycle after ``presetn`` rises completes
+       once the synchronized APB reset ends, and returns the bit as it was.
+   * - both input streams always valid
+     - STATUS bit 2 reads 0
+     - KERNEL_WAIT stays 0, because the luma never waits on a kernel slot
 
 Requests that meet
 ------------------
@@ -265,6 +317,11 @@ Requests that meet
      - each stream's path takes the new value at its next first beat
    * - framing error and W1C of its bit in one cycle
      - the bit stays set
+   * - kernel wait at the edge after the first beat of a luma frame is
+       accepted (revision B)
+     - The clear wins and the wait is not recorded. This cannot occur in
+       function, because the beat after a frame's first beat never
+       completes a window.
    * - two APB accesses to core registers
      - the second waits until the handshake of the first has returned to
        idle; both complete in order

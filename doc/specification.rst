@@ -387,6 +387,273 @@ and end on its own scan ports, so that a partition can be flushed alone. In
 scan_mode the synchronized resets are replaced by the reset pins, and every
 clock gate is forced on by scan_en.
 
+Planned size
+------------
+
+The block is planned at about 205,000 placed cells: 41,612 in each of the
+four generator tiles, 25,356 in the application and 13,760 in the top's own
+logic. The requirements estimated about 126,000, made up of 24,000 for a
+tile, 20,000 for the application and 10,000 for the top's own logic. They
+give no figure for a unit within a level, and they do not say whether hold,
+clock, repair or spare cells are included. When you compare a level with
+its estimate, use the synthesized count for the logic that the RTL
+describes and the placed count for the level as built.
+
+A placed cell is any standard cell of a level's routed database except tap
+cells and fillers. Memories and the partitions inside the top are not
+counted. A synthesized cell is a standard cell of the level's synthesized
+netlist. Both counts are taken from the build of record (run record "make
+signoff from a clean clone, and a setup patch of the top").
+
+Synthesis flattens each level, and cells are given to units by connection. A
+flop belongs to a unit by its RTL name, as the descriptions below the table
+list them. Every other cell belongs to the unit whose flops, memories or
+ports it drives through logic, and a cell that drives more than one unit
+counts in the rest. Hold, clock and repair buffers therefore count in the
+unit that they serve, while port buffers, the scan enable tree and the
+spare cells have rows of their own.
+
+.. list-table:: Cells by level and unit
+   :header-rows: 1
+   :widths: 22 22 10 12 10 12 12
+
+   * - Level and unit
+     - RTL
+     - Flops
+     - Synthesized
+     - Placed
+     - Hold buffers in placed
+     - Estimate
+   * - Tile, projection
+     - ``kpn_gen_projection``
+     - 1,864
+     - 12,550
+     - 13,849
+     - 819
+     - not given
+   * - Tile, exponent lanes
+     - ``kpn_gen_exponent`` (7)
+     - 1,057
+     - 8,593
+     - 8,965
+     - 157
+     - not given
+   * - Tile, normalize lanes
+     - ``kpn_gen_normalize`` (7)
+     - 441
+     - 7,018
+     - 7,736
+     - 147
+     - not given
+   * - Tile, softmax registers and sums
+     - ``kpn_gen_softmax``, ``kpn_gen_reciprocal``, ``kpn_gen_residual``,
+       kernel register of ``kpn_gen``
+     - 1,016
+     - 3,625
+     - 3,881
+     - 253
+     - not given
+   * - Tile, maximum tree
+     - ``kpn_gen_maximum`` (3), its registers in ``kpn_gen_softmax``
+     - 217
+     - 2,789
+     - 2,928
+     - 58
+     - not given
+   * - Tile, rest
+     - ``kpn_gen_preset``, ``kpn_gen``
+     - 360
+     - 1,538
+     - 2,197
+     - 574
+     - not given
+   * - Tile, port buffers
+     -
+     - 0
+     - 0
+     - 307
+     - 0
+     - not given
+   * - Tile, scan enable tree
+     -
+     - 0
+     - 0
+     - 469
+     - 0
+     - not given
+   * - Tile, spare cells
+     -
+     - 0
+     - 0
+     - 1,280
+     - 0
+     - not given
+   * - Tile
+     - ``kpn_gen``
+     - 4,955
+     - 36,113
+     - 41,612
+     - 2,008
+     - 24,000
+   * - Application
+     - ``kpn_app``
+     - 3,975
+     - 20,245
+     - 25,356
+     - 3,306
+     - 20,000
+   * - Top's own logic
+     - ``kpn_top``
+     - 2,415
+     - 7,299
+     - 13,760
+     - 3,257
+     - 10,000
+   * - Block, with four tiles
+     -
+     - 26,210
+     - 171,996
+     - 205,564
+     - 14,595
+     - 126,000
+
+The tile's synthesized logic alone is 50% over its estimate, and the
+projection and the two kinds of lanes hold 28,161 of its 36,113 cells. Their
+widths follow from the arithmetic in `Kernel generation`_.
+
+Projection
+   Each of the 25 multipliers forms an 8 by 8 bit product and adds a 16-bit
+   bias, and 25 accumulators of 18 bits sum the products over the four
+   clocks of a pixel. The unit registers the 256-bit preset word, a copy of
+   the feature for each multiplier, the 17-bit products, the accumulators
+   and the 25 logits, 1,864 flops in all. The 200 flops of the feature
+   copies are kept because one shared copy would drive about 200
+   partial-product gates and cost over 100 ps at SS.
+
+Exponent lanes
+   The softmax is shared over the four clocks of a pixel, so 7 lanes serve
+   the 25 taps. With 25 lanes the tile would be about 30,000 cells larger
+   (run record "First synthesis and the multiplier count"). Each lane
+   subtracts its logit from the maximum in 18 bits, multiplies the distance
+   by the 8-bit scale in three partial products, saturates the level to 8
+   bits and looks the exponent up in the 16-entry table. A lane has seven
+   stages and 151 flops, and its operand multiplexer picks one of four
+   logits.
+
+Normalize lanes
+   Each of the 7 lanes multiplies a 12-bit exponent by the 13-bit reciprocal
+   in three partial products and shifts the sum. A lane has three stages and
+   63 flops.
+
+Softmax registers and sums
+   The exponents wait for the reciprocal in a delay line of five 84-bit
+   entries (420 flops), and the weights of a pixel are gathered in four rows
+   of 56 bits (224 flops) before the residual is added. The unit also holds
+   the exponent and weight sums, the 64-entry reciprocal table, the
+   residual, the peak tap and tag carried alongside, and the tile's 212-bit
+   kernel register.
+
+Maximum tree
+   Twenty-four compare and select steps on 18-bit logits and 5-bit tap
+   numbers find the maximum and its tap, in three stages of at most two
+   levels each. The tree holds 217 flops.
+
+Rest
+   The preset port merges a 32-bit preset write into the 256-bit word that
+   it read, and 256 flops hold that word. The rest also holds the input
+   register (49 flops), the slot counter and the logic that drives more
+   than one unit, such as the run enable of every clock gate.
+
+The application synthesizes close to its estimate, and the top's own logic
+below it. Every level then grows between synthesis and the routed database
+by the cells in the table below, which the RTL does not describe. The growth is 15% in a
+tile, 25% in the application and 89% in the top.
+
+.. list-table:: Cells removed and added after synthesis
+   :header-rows: 1
+   :widths: 20 10 12 10 48
+
+   * - Kind
+     - Tile
+     - Application
+     - Top
+     - Reason
+   * - Synthesized
+     - 36,113
+     - 20,245
+     - 7,299
+     -
+   * - Synthesis buffers and ties removed
+     - -1,591
+     - -1,110
+     - -280
+     - Timing-driven global placement removes the buffers of synthesis and
+       buffers the nets again from their placed lengths. The one or two
+       tie cells of synthesis go as well.
+   * - Repair buffers
+     - 2,649
+     - 823
+     - 1,250
+     - Placement, the clock tree stage and routing add these buffers for
+       slew, capacitance, wire length and setup. In the top, 382 of them are
+       repeaters on nets that cross the application.
+   * - Port buffers
+     - 307
+     - 534
+     - 222
+     - Each functional input and output of the level gets a buffer.
+   * - Scan enable tree
+     - 469
+     - 355
+     - 246
+     - The scan enable drives every scan flop. Scan flops replace the
+       functional flops one for one and add no cells of their own.
+   * - Clock tree
+     - 377
+     - 337
+     - 895
+     - These are the buffers of the clock tree. In the top, 591 of them are
+       delay buffers that clock the top's registers and banks as late as the
+       registers inside the partitions.
+   * - Hold buffers
+     - 2,008
+     - 3,306
+     - 3,257
+     - These buffers delay short paths for hold. In a tile 1,450 serve scan
+       inputs only, in the application 2,438 and in the top 1,493, because
+       a scan chain links a flop's output straight to the next flop's scan
+       input. In the top, 570 more serve only the inputs of the bank
+       memories.
+   * - Tie cells
+     - 0
+     - 96
+     - 244
+     - Each unused data bit of a memory is tied by a cell of its own, 24 in
+       each line memory and 56 in each bank (224 of the top's 244).
+   * - Spare cells
+     - 1,280
+     - 770
+     - 627
+     - Spare cells take at least 2% of the level's cell area, with no cell
+       more than 30 um from a spare (see `Test and respin provisions`_).
+   * - Placed
+     - 41,612
+     - 25,356
+     - 13,760
+     -
+
+Tap cells and fillers are left out of every count above. A tile has 1,590
+tap cells, the application 1,934 and the top 3,933. The outlines in
+`Floorplan and clocking`_ were derived from the synthesized cells, and they
+already hold this size at 52% utilization.
+
+The planned size is that of the function as specified. No cell is added to
+fill an outline, and no function is removed to meet an estimate.
+``MULTIPLIERS`` stays 25. At 20 the tile synthesizes to about 13% fewer
+cells, still 31% over its estimate, and it needs two more pipeline stages to
+meet the period. At 0.8 pixel a clock the block would then carry 4K100 but
+no longer 4K120 (run record "First synthesis and the multiplier count").
+
 Floorplan and clocking
 ----------------------
 
@@ -501,3 +768,48 @@ of their own domain from the base revision.
        kept tie cell, and its term in the read multiplexer
      - a clk spare flop and about 4 gates, set while the application waits
        on a kernel slot and cleared at the first beat of a luma frame
+
+Revisions
+---------
+
+The block is delivered in two revisions. Revision A is the base. Revision B
+is its metal-only respin, which makes both changes above from spare cells
+wired on M1 and above. No base cell is added, moved or resized, and every
+layer below M1 equals that of revision A. The generator tile is the same in
+both revisions, so revision B's tile is the signed-off base.
+
+.. list-table:: Revision B against revision A
+   :header-rows: 1
+   :widths: 16 12 30 42
+
+   * - Change
+     - Level
+     - Revision A
+     - Revision B
+   * - Rounding
+     - kpn_app
+     - the filtered pixel truncates P / 256
+     - the filtered pixel rounds P / 256 half up (see `Filtering`_), from 21
+       spare gates
+   * - Kernel-wait bit
+     - kpn_top
+     - STATUS bit 2 reads 0
+     - STATUS bit 2 is set while the application waits on a kernel slot,
+       cleared at the first beat of a luma frame and by ``rst_n``, and kept
+       across ``presetn`` alone, from one clk spare flop and 4 spare gates
+
+Rounding adds half an LSB before the fraction is dropped, so a fraction of
+exactly one half rounds up. With valid kernels P + 128 stays at or below
+262,016, under 2^18, so the clamp still never acts.
+
+The kernel-wait bit tells you whether the feature source fell behind the
+luma since the current luma frame began. It records every clock in which
+the top holds ``s_axis_luma_tready`` low while ``s_axis_luma_tvalid`` is
+high and the core runs, which is the application's wait on a kernel slot
+(see `Kernel slots`_). TREADY leaves reset at the same edge as the core, so
+a reset never sets the bit. A stripe whose features keep pace with the luma
+never waits and leaves the bit at 0. Writing 1 to the bit has no effect. A
+reset of ``rst_n`` alone clears it with the rest of STATUS. A reset of
+``presetn`` alone leaves it as it was, because the core keeps running, so
+you can still read it once the APB side is out of reset. When the bit
+changes, as seen by a STATUS read, is given in :doc:`interface`.

@@ -3,11 +3,15 @@
 Bit-exact kernel generation and filtering as given in the Kellyite-KPN
 specification, sections Formats, Kernel generation and Filtering. Every
 step works on Python integers, so the results match the RTL bit for bit.
+Filtering takes the revision, A (the default) or B.
 """
 
 TAPS = 25
 FEATURES = 4
 PRESETS = 16
+
+# Revisions of the filter. B, the metal-only respin, rounds where A truncates.
+REVISIONS = ("A", "B")
 
 EXPONENT_TABLE = (2048, 1961, 1878, 1798, 1722, 1649, 1579, 1512,
                   1448, 1387, 1328, 1272, 1218, 1166, 1117, 1069)
@@ -119,16 +123,23 @@ def pack_kernel(kernel):
     return word
 
 
-def filter_pixel(window, kernel, rounding=False):
-    """window[i][j] is input pixel (x+j, y+i); rounding selects the respin."""
-    total = sum(kernel[5 * i + j] * window[i][j]
-                for i in range(5) for j in range(5))
-    if rounding:
+def filter_sum(total, revision="A"):
+    """Filtered pixel of the sum P. Revision A truncates, revision B adds half an LSB first."""
+    if revision not in REVISIONS:
+        raise ValueError("revision %r is not one of %s" % (revision, ", ".join(REVISIONS)))
+    if revision == "B":
         total += 128
     return min(total >> 8, 1023)
 
 
-def filter_frame(luma, kernels, width, height, rounding=False):
+def filter_pixel(window, kernel, revision="A"):
+    """window[i][j] is input pixel (x+j, y+i)."""
+    total = sum(kernel[5 * i + j] * window[i][j]
+                for i in range(5) for j in range(5))
+    return filter_sum(total, revision)
+
+
+def filter_frame(luma, kernels, width, height, revision="A"):
     """luma[r][c] for the (W+4) x (H+4) frame, kernels[y][x] per output pixel."""
     output = []
     for y in range(height):
@@ -136,6 +147,6 @@ def filter_frame(luma, kernels, width, height, rounding=False):
         for x in range(width):
             window = [[luma[y + i][x + j] & 0x3FF for j in range(5)]
                       for i in range(5)]
-            row.append(filter_pixel(window, kernels[y][x], rounding))
+            row.append(filter_pixel(window, kernels[y][x], revision))
         output.append(row)
     return output
