@@ -66,8 +66,8 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-gen signoff-app; partitions=$$?; \
 	  wait $$top && test $$partitions -eq 0
 	@$(MAKE) --no-print-directory signoff-top
-	@$(MAKE) --no-print-directory checks check-place-gen check-place-app check-place-top check-timing
-	@$(MAKE) --no-print-directory checks-bad check-bad-case check-timing-bad check-feed-points-bad
+	@$(MAKE) --no-print-directory checks check-place-gen check-place-app check-place-top check-timing check-views
+	@$(MAKE) --no-print-directory checks-bad check-bad-case check-timing-bad check-feed-points-bad check-views-bad
 
 .PHONY: clean
 clean:

@@ -38,10 +38,12 @@ check-xprop-bad:
 	  { echo "xprop: the bad case failed without an unknown s_axis_luma_tready"; exit 1; }
 	@echo "xprop: failed as it must"
 
-# Scan shift simulation of each placed level
+# Scan shift simulation of each level
+# The top's tree stage stitches its chains again by clock tap, so the top is
+# simulated from its routed database.
 SCAN_DB_kpn_gen ?= $(BUILD)/kpn_gen/place.odb
 SCAN_DB_kpn_app ?= $(BUILD)/kpn_app/place.odb
-SCAN_DB_kpn_top ?= $(BUILD)/kpn_top/place.odb
+SCAN_DB_kpn_top ?= $(BUILD)/kpn_top/final.odb
 
 define scan_rules
 .PHONY: check-scan-$(1:kpn_%=%)

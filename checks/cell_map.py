@@ -39,14 +39,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--clock-to-output", type=float, default=0.0,
+                        help="delay in ns on the outputs of clocked cells")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
     # Map every other flavour onto the RVT model, the only one that the platform ships
     ports = model_ports(arguments.models)
     missing = []
+    undelayed = []
     wrapped = 0
     lines = ["// Threshold-flavour wrappers of the RVT models", ""]
+    if arguments.clock_to_output:
+        lines += ["`timescale 1ns/1ps", ""]
     for cell in sorted(used_cells(arguments.netlists)):
         match = SUFFIX.match(cell)
         if not match:
@@ -54,18 +59,28 @@ def main():
             continue
         base, flavour = match.groups()
         model = base + "_R"
-        if flavour == "R":
-            if model not in ports:
-                missing.append(cell)
-            continue
         if model not in ports:
             missing.append(cell)
             continue
         names = [port for port, _ in ports[model]]
+        clocked = "CLK" in names and not base.startswith("ICG")
+        if flavour == "R":
+            # A model can't be wrapped under its own name, so its outputs keep no delay
+            if clocked and arguments.clock_to_output:
+                undelayed.append(cell)
+            continue
+        delay = arguments.clock_to_output if clocked else 0.0
         lines.append(f"module {cell} ({', '.join(names)});")
         for port, direction in ports[model]:
             lines.append(f"  {direction} {port};")
-        connections = ", ".join(f".{port}({port})" for port in names)
+        if delay:
+            outputs = [port for port, direction in ports[model] if direction == "output"]
+            for port in outputs:
+                lines.append(f"  wire {port}_model;")
+                lines.append(f"  assign #{delay} {port} = {port}_model;")
+            connections = ", ".join(f".{port}({port}_model)" if port in outputs else f".{port}({port})" for port in names)
+        else:
+            connections = ", ".join(f".{port}({port})" for port in names)
         lines.append(f"  {model} model ({connections});")
         lines.append("endmodule")
         lines.append("")
@@ -73,6 +88,9 @@ def main():
 
     if missing:
         print("cell_map: no RVT model for " + ", ".join(missing), file=sys.stderr)
+        return 1
+    if undelayed:
+        print("cell_map: clocked RVT cells without an output delay: " + ", ".join(undelayed), file=sys.stderr)
         return 1
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     with open(arguments.output, "w") as file:

@@ -31,9 +31,12 @@ DATABASE=$database OUTPUT_DIR=$output_dir EDIT=$edit \
 grep -E "^(scan|edit):" "$output_dir/chains.log" | grep -v "netlist in"
 
 # Build the bench
+# The kit's models switch in zero time, so behind a clock tree a flop could take
+# its neighbour's new value in the same edge. The clocked cells' outputs change
+# 10 ps after the edge instead.
 models=("$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
-${PYTHON:-python3} checks/cell_map.py --models "${models[@]}" --output "$output_dir/cells.v" "$output_dir/netlist.v" |
-  sed 's/^cell_map/scan/'
+${PYTHON:-python3} checks/cell_map.py --models "${models[@]}" --output "$output_dir/cells.v" --clock-to-output 0.01 \
+  "$output_dir/netlist.v" | sed 's/^cell_map/scan/'
 ${PYTHON:-python3} checks/scan_shift.py bench --chains "$output_dir/chains.tsv" --netlist "$output_dir/netlist.v" \
   --top "$level" --output-dir "$output_dir" || fail "no bench"
 

@@ -213,3 +213,18 @@ $(eval $(call view_compare_rules,ff,min))
 
 .PHONY: check-views
 check-views: check-views-ss-max check-views-ff-min
+
+# The views without their derates must read hold better than flat timing
+VIEW_BAD := $(VIEW_COMPARE)/bad
+.PHONY: check-views-bad
+check-views-bad: check-views-ff-min
+	@mkdir -p $(VIEW_BAD)
+	@sed '/set_timing_derate .* \$$views$$/d' constraints/kpn_top.sdc >$(VIEW_BAD)/kpn_top.sdc
+	@sed 's#constraints/kpn_top.sdc#$(VIEW_BAD)/kpn_top.sdc#' $(call sdc_of,kpn_top,func) >$(VIEW_BAD)/kpn_top.func.sdc
+	@test "$$(grep -c 'set_timing_derate .* $$views' $(VIEW_BAD)/kpn_top.sdc)" = 0 && \
+	  grep -q "$(VIEW_BAD)/kpn_top.sdc" $(VIEW_BAD)/kpn_top.func.sdc || { echo "views: the bad constraints were not written"; exit 1; }
+	@echo "views: the views without their derates, which must fail"
+	@if $(call view_env,ff,min) SDC=$(VIEW_BAD)/kpn_top.func.sdc ROLE=view $(TIMING_STA) checks/view_compare.tcl \
+	  >$(VIEW_BAD)/ff_min_views.log 2>&1; then echo "views: the bad case passed"; exit 1; fi
+	@grep "^views: FAIL" $(VIEW_BAD)/ff_min_views.log | head -3
+	@echo "views: failed as it must"

@@ -42,6 +42,12 @@ proc pin_or_port {name} {
   return $found
 }
 
+# Ports are left out: their budgets count from the register nearest the mean
+# clock arrival, which the flat session takes from the partitions' registers too
+proc is_port {name} {
+  return [expr {[get_ports -quiet $name] ne ""}]
+}
+
 proc path_slack {path} {
   return [format %.1f [get_property $path slack]]
 }
@@ -58,7 +64,7 @@ proc collect_flat {} {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     set net [crossing_net $path]
-    if {$net eq ""} {
+    if {$net eq "" || [is_port $start] || [is_port $end]} {
       continue
     }
     puts $out [list $start $end $net [path_slack $path]]

@@ -300,6 +300,26 @@ standard cells without taps and macros.
      - no marker on the change
      - unchanged
      - :doc:`016-clean-signoff`
+   * - views-1
+     - kpn_top
+     - the top on the partitions' views against flat timing, on the build of runs/016: views up to 12.0 ps better on hold at FF and 48.7 ps on setup at SS; derated views within 4.2 ps on hold
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - :doc:`017-partition-views`
+   * - route-top-9
+     - kpn_top
+     - derated views, tap-ordered scan chains, repeaters in the global stage, bank grid inside the halo; on the partitions of runs/016; sign-off PASS (30 with --record), flat, scan, spare, SLVT and view checks pass
+     - +52.3
+     - 0
+     - +5.2 (+3.4 at SS)
+     - 0
+     - 0
+     - 1,858.5
+     - :doc:`019-top-closure`
 
 Testbench and mutants
 ---------------------
@@ -311,15 +331,19 @@ clocks after its completing beat. Coverage of lines and branches is 100%
 at every level, with two exclusions whose reasons stand in the sign-off
 configurations (the output clamp, which the kernel arithmetic cannot reach,
 and the ``scan_mode`` bypasses of the reset synchronizers). The default
-mutant draws pass their bars at every level (CI at commit 4992a8f): kpn_gen
-28/30 and 20/20, kpn_app 29/30 and 18/20, kpn_top 29/30 and 19/20. The
-geometry, presets and workload runs were sharpened against survivors of a
-second draw (``--seed 2``), where kpn_gen went from 27/30 to 29/30 and
-kpn_app from 28/30 to 29/30.
+mutant draws pass their bars at every level. On the working tree after
+9c84d07 they give kpn_app 29/30 and 18/20 and kpn_top 29/30 and 19/20, and
+kpn_gen gave 28/30 and 20/20 in CI at commit 4992a8f. The geometry, presets
+and workload runs were sharpened against survivors of a second draw
+(``--seed 2``), where kpn_gen went from 27/30 to 29/30 and kpn_app from
+28/30 to 29/30. On the working tree after 9c84d07 the second draw gives
+kpn_app 29/30 and 18/20 and kpn_top 29/30 and 19/20.
 
 A survivor was called equivalent only where its outputs were compared with
 the unmutated design's on every clock of all 12 runs ("same port trace").
-Survivors of the default draw:
+The written tag of bank 3 and the kernel FIFO's clock gate do change the
+ports, but only in what the specification leaves free, so no test was
+found for either (:doc:`020-mutant-tests`). Survivors of the default draw:
 
 .. list-table::
    :header-rows: 1
@@ -335,10 +359,13 @@ Survivors of the default draw:
        minimum reset; same port trace
    * - kpn_top
      - bank 3's write flag inverted where the written tag is updated
-     - the column reports a bank 3 kernel one clock after its write, and a
-       waiting next-row kernel under the old phase, so reads of bank 3 are
-       only delayed, never early; every pixel is correct and only TREADY
-       timing moves, which the specification does not fix
+     - The written column follows the kernel in the write register, so
+       bank 3 reports a written kernel a clock late, or a clock early when a
+       read has pushed its write back. Reads of bank 3 move by a clock, every
+       pixel is correct and only the TREADYs move. The specification fixes
+       neither the generator latency nor when a written kernel is read. With
+       the features started up to 400 clocks late, the mutant's first row
+       never took longer than the design's.
    * - kpn_gen
      - clock gate test enable inverted in one tile's preset request gate
      - equivalent at the top, which holds ``pw_address`` and ``pw_data``
@@ -349,9 +376,10 @@ Survivors of the default draw:
      - equivalent: the residual lies between 1 and 28
    * - kpn_app
      - clock of one kernel FIFO entry's gate inverted
-     - the entry loads the same data half a clock early, which the head
-       register can see only in a clock whose product is not valid; only
-       ``m_axis_filt_tdata`` differs, while TVALID is low
+     - The entry loads the same kernel half a clock early, which the head
+       register can see only in a clock whose product is not valid. Only
+       ``m_axis_filt_tdata`` differs, in 8 clocks of the 12 runs, each with
+       TVALID low, where the interface leaves TDATA free.
    * - kpn_app
      - geometry taken on every luma beat instead of the first
      - the top holds ``cfg_width`` and ``cfg_height`` from a frame's first

@@ -10,34 +10,43 @@ in all.
 
 ![kpn_top routed](doc/images/kpn_top_final.png)
 
-The picture is the routed top of runs/016 (`make final-top`, drawn by
+The picture is the routed top of runs/019 (`make final-top`, drawn by
 `flow/pnr/image.py`): the four tiles in the corners, the banks beside them,
 the application in the middle and the M7 power straps outside the reserved
 bands.
 
 ## Status
 
-The RTL, the testbench and the flow to GDS are complete at full size, and
-the RTL is frozen at commit `75f6467`. The build of record is the clean
-checkout of runs/016: every level rebuilt from its RTL to GDS by the
-scripts of commit `a48a967` in an empty build folder, at the pinned thread
-counts. Every level passes its full sign-off run in both modes (kpn_gen 28
-checks, kpn_app 28, kpn_top 30 with DRC and LVS of the merged GDS), and
-`signoff/pending` is empty. The project's own checks pass on that build,
-each with its bad case failing as it must: flat timing across the
-hierarchy in both modes at SS and FF, the slot path, clock skew and
-insertion, spare cells, SLVT share, scan shift, the four-state reset
-simulation, partition utilization, channels and the M7 reservation.
+The RTL, the testbench and the flow to GDS are complete at full size. The
+RTL is frozen at commit `75f6467`, and the outlines are frozen with it.
+Every level passes its full sign-off run in both modes, and
+`signoff/pending` is empty:
 
-`make signoff` ran three times on that build (runs/016). The first start
-was stopped in the top's patch stage, which now also repairs setup by cell
-size (commit `a48a967`), for a miss of 1.9 ps at SS that the hold stage
-left in this rebuild. The second passed both partitions' sign-off, but the
-top's failed only its `record` check, because runs/signoff.csv still held
-the setup slack of the earlier top (+27.4 ps against +7.7 ps); that row
-was renewed with `--record`. The third ran the whole target on the kept
-stages and passed: every level's sign-off (the top with 30 checks, `record`
-among them), the project's checks and their bad cases.
+- kpn_gen and kpn_app are those of the clean build of runs/016, made from
+  their RTL in an empty build folder by the scripts of commit `a48a967`.
+- kpn_top was rebuilt on those partitions by the scripts of commit
+  `7644d4c` (runs/019) and passes its sign-off with 30 checks, `record`
+  among them after its row was renewed. Its setup margin at SS is +52.3 ps
+  (+7.7 ps in runs/016), its VSS drop 1.70% (1.94%), and it holds 2,123
+  hold buffers (3,257).
+- The project's checks pass on that build: flat timing in both modes at SS
+  and FF, the clock checks, the scan shift through every chain of the
+  top's routed database, spare cells and SLVT share. The top's sign-off on
+  the partitions' views agrees with flat timing within 4.2 ps on the worst
+  paths across the partitions' edges, hold at FF and setup at SS
+  (`make check-views`, runs/017).
+
+That build was not made by one uninterrupted `make signoff` from an empty
+folder, and the flow's partition scripts changed after it for
+repeatability (runs/018), so the next clean run rebuilds both partitions
+too.
+
+Revision B, the metal-only respin with the rounding and the kernel-wait
+bit, is an ECO on these bases: its RTL and bench changes are patches in
+`eco/`, its layout changes are `flow/respin/`, and `signoff/kpn_app_b.toml`
+and `signoff/kpn_top_b.toml` sign it off with a `[frozen]` table. kpn_gen
+does not change in revision B. `make handoff` builds the hand-off views of
+both revisions.
 
 Each level's sessions run at the thread counts of the recorded builds
 (kpn_gen 4 and 5 for detailed routing, kpn_app 4, kpn_top 6), unless
@@ -45,23 +54,23 @@ Each level's sessions run at the thread counts of the recorded builds
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +4.6 ps, kpn_gen +13.5 ps, kpn_top +7.7 ps; flat +6.9 ps | runs/016 |
-| Hold at FF | >= 0 | sign-off: kpn_app +6.9 ps, kpn_gen +7.4 ps, kpn_top +5.1 ps; flat +5.1 ps | runs/016 |
+| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +4.6 ps, kpn_gen +13.5 ps (runs/016), kpn_top +52.3 ps; flat +13.6 ps | runs/019 |
+| Hold at FF | >= 0 | sign-off: kpn_app +6.9 ps, kpn_gen +7.4 ps (runs/016), kpn_top +5.2 ps (+3.4 ps at SS); flat +5.2 ps | runs/019 |
 | Throughput | 1 pixel per clock within a row (goal 1000 a kilo-clock or more at 25 multipliers) | 1000 pixels a kilo-clock | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
-| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,612, application 25,356, top 13,760; about 205,000 in all | runs/016 |
+| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,612, application 25,356 (runs/016), top 12,591 with 2,123 hold buffers; about 204,000 in all (see the specification, Planned size) | runs/019 |
 | Outlines | frozen at the RTL freeze: die at most 15,200 um2 (tile), 13,250 (application), 104,200 (top) | tile 155.95 x 97.20 um (15,158 um2), application 64.37 x 205.20 um (13,209 um2), top 469.15 x 221.40 um (103,870 um2) | runs/016 |
-| SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5%, kpn_top 7.6% (final databases) | `make check-slvt`, runs/016 |
+| SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5% (runs/016), kpn_top 8.4% (final databases) | `make check-slvt`, runs/019 |
 | Partition utilization | 52% +/- 2 routed | kpn_app 52.49%, kpn_gen 50.57% | runs/016 |
 | Channels | at most 12 um | 10.82 um | runs/007 |
 | Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | runs/016 |
 | M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | `make check-place-top`, runs/016 |
-| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.51%, kpn_gen 0.85% (VSS), kpn_top 1.87% VDD, 1.94% VSS | runs/016 |
-| Power | | kpn_app 33.6 mW, kpn_gen 26.6 mW, whole top 185.5 mW at TT on the workload | runs/016 |
-| Slot path | one clock | flat: +146.4 ps setup at SS, +82.1 ps hold at FF | runs/016 |
+| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.51%, kpn_gen 0.85% (VSS) (runs/016), kpn_top 1.85% VDD, 1.70% VSS | runs/019 |
+| Power | | kpn_app 33.6 mW, kpn_gen 26.6 mW (runs/016), whole top 185.3 mW at TT on the workload | runs/019 |
+| Slot path | one clock | flat: +115.7 ps setup at SS, +78.8 ps hold at FF | runs/019 |
 | Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | `make test` |
-| Spare cells | 2% of cell area, 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um; kpn_top 3.81%, 28.6 um (final databases) | `make check-spares`, runs/016 |
-| Sign-off | SIGNOFF PASS at every level | kpn_app PASS; kpn_gen PASS; kpn_top PASS | runs/016 |
+| Spare cells | 2% of cell area, 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um (runs/016); kpn_top 3.85%, 24.2 um (final databases) | `make check-spares`, runs/019 |
+| Sign-off | SIGNOFF PASS at every level | kpn_app PASS, kpn_gen PASS (runs/016); kpn_top PASS | runs/019 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
 the period at synthesis, and gives up one pixel per clock (runs/001).
@@ -83,42 +92,33 @@ review or a failing test, and its own record in `runs/`.
 
 ## Open items
 
-- The build of record was not made by one uninterrupted `make signoff`
-  from an empty folder: its first start was stopped for the setup patch
-  and its second at the record check; the third passed on the kept stages
-  (runs/016).
-- The partitions' timing views are written with the late derate of their
-  constraints, which the top applies again. The top's patch stage undoes it
-  for hold, but the hold stage and the top's sign-off time partition outputs
-  on the views as given, so their hold figures there are about 5% of the
-  arc optimistic; the flat check judges those paths (runs/015, runs/016).
-- The placer's mirroring step (`optimize_mirroring`) is not repeatable: two
-  builds of the application at the same commit and thread count mirrored
-  6,000 and 6,001 cells in the clock tree stage, though their final
-  databases agree. The application of runs/010 differs from this build's
-  by 75 placed cells, for a reason not found.
-- The top's setup margin at SS is +7.7 ps (+27.4 ps in runs/015), on the
-  luma TVALID input; the patch stage's new setup repair sizes cells only.
-- The metal-only respin: both revisions are routed on the bases of
-  runs/016, with no cell moved, no router marker on the change and an empty
-  XOR below M1 at both levels; the top's crossings check passes. Neither
-  revision has a full sign-off or a gate-level simulation.
-- The top's hold stage restarts its router in the same session on DRT-1231,
-  and in runs/014 the restart did not converge (247 violations). A restart
-  in a fresh session is not written.
-- The top's VSS drop of 1.94% comes from one M1 rail along the lower edge of
-  bank 1's halo, fed from its west end only (runs/014). The grid is
-  unchanged.
+- The build of record is not yet one uninterrupted `make signoff` from an
+  empty build folder: the partitions come from runs/016 and the top from
+  runs/019, and the partition scripts changed after both (runs/018).
+- Repeatability: runs/018 gives the steps that did not repeat and what was
+  done about each; two builds of the top at one commit were not compared.
+- The views' setup checks at the partitions' inputs carry no derate, and the
+  global stage leaves 27 partition inputs above the 100 ps of slew that the
+  views assume (runs/017, runs/019); flat timing judges those paths.
+- The hold buffers that the tree stage placed and that routing made
+  unnecessary are not taken out (about 1,100 on runs/016, runs/019), and
+  the banks' clock leads at FF are not fitted to their inputs.
+- The luma stage's registers stay at the gap between the west banks: a
+  block of its port registers at the west pins missed setup by 246 ps, and
+  the clock-side repair found nothing to do (runs/019).
+- Revision B: `kpn_app_b` passes its sign-off on the runs/016 base; the top
+  is respun on the base of runs/019 (runs/019). Neither revision was
+  signed off in one `make signoff` with revision A, and `make handoff` ran
+  on the runs/016 build only.
+- Two surviving mutants change the ports only where the specification
+  leaves them free (bank 3's written tag, one FIFO entry's clock gate), so
+  no test was found for them (runs/020). Seven survivors in all stand in
+  [runs/index.rst](runs/index.rst) with their reasons.
 - The throughput run at 20 multipliers: the testbench may not override the
   parameter.
-- Seven surviving mutants over the three levels, within the bars, each with
-  its reason in [runs/index.rst](runs/index.rst).
-- The design is about 60% over the specification's estimate of 126,000
-  placed cells, mostly in the generator tile's projection and softmax
-  (runs/001). Every level is within its locked cell bar.
-- The top's global stage sizes up drivers of nets across the application
-  that only the hold stage's buffer chains can mend (130 drivers, some to
-  BUFx24). The chains belong in the global stage, ahead of routing.
+- The design is about 60% over the requirements' estimate of 126,000
+  placed cells; the specification's Planned size gives the reason by unit.
+  Every level is within its locked cell bar.
 
 ## Using the repository
 
@@ -135,7 +135,10 @@ the project's sign-off command `signoff`, which judges every level.
 | `make final-gen`, `final-app`, `final-top` | a level to GDS |
 | `make signoff` | every level to GDS, sign-off of each and the project's own checks |
 | `make check-xprop`, `check-scan`, `check-slvt`, `check-spares`, `check-timing` | the project's own checks; each has a `-bad` case that must fail |
-| `make respin-app`, `check-respin-xor-app`, `check-respin-xor-bad` | the rounding respin of the routed application and its XOR below M1 (runs/013) |
+| `make respin-app`, `respin-top`, `check-respin-xor`, `check-respin-xor-bad` | the metal-only respins of the routed application and top, and their XOR below M1 (runs/013) |
+| `make eco-b`, `synth-b`, `bench-b`, `bench-b-bad`, `signoff-app-b`, `signoff-top-b` | revision B: the patched copies of the RTL and bench, their netlists, the bench, and the sign-off of each changed level |
+| `make handoff`, `check-handoff-sdc-bad` | the hand-off views of both revisions with their manifests, and the bad case of the SDC check |
+| `make check-views` | the top on the partitions' views against flat timing, on the worst paths across the partitions' edges |
 
 `build/` holds every generated file. Stages rebuild when the content of
 their inputs changes.
