@@ -142,6 +142,56 @@ clocked cells now switch 10 ps after the edge, and the top is checked from
 its routed database, whose chains the tree stage stitched again: 6 chains,
 2,455 flops, 0 findings. The routed top of runs/016 passes the same check.
 
+Revision B on this base
+-----------------------
+
+The sticky kernel-wait bit was respun on this top (``make respin-top`` at 4
+threads, in a clone of commit 97aba99 with the bases as inputs) and its
+layout merged with the application's rounding respin of runs/016, whose
+base is unchanged. On the base of runs/016 the bit's AND2 loaded the TVALID
+net and the top's sign-off of revision B missed setup by 7.3 ps at SS. On
+this base::
+
+  gates_used 4
+  spare_flops_used 1
+  router_markers_on_change 0
+  router_markers_between_base_wires 63
+  moved_instances 0
+  level_setup_wns_ss_ps 45.7
+  level_hold_wns_ff_ps 5.2
+  xor: 18 layers below M1, 0 failing
+
+Both changed levels of revision B pass their sign-off, run with
+``--record`` in that clone, whose rows are now in runs/signoff.csv::
+
+  SIGNOFF PASS kpn_app_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS kpn_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision B
+     - Setup SS / FF
+     - Hold SS / FF
+     - Drop VDD / VSS
+     - Power
+   * - kpn_app_b
+     - +4.6 / +48.2 ps
+     - +18.6 / +6.9 ps
+     - 0.51% / 0.38%
+     - 33.6 mW
+   * - kpn_top_b
+     - +48.1 / +171.7 ps
+     - +3.4 / +5.2 ps
+     - 1.85% / 1.70%
+     - 185.3 mW (whole block)
+
+The frozen check passes at both levels (no cell added, removed, resized or
+moved), and equivalence holds between the patched RTL's netlists and the
+respun layouts. The application's revision views were written again from
+its respun database for the top's run. These runs were made by hand in the
+clone, not by ``make signoff``.
+
 Not done
 --------
 

@@ -320,6 +320,16 @@ standard cells without taps and macros.
      - 0
      - 1,858.5
      - :doc:`019-top-closure`
+   * - respin-3
+     - kpn_app, kpn_top
+     - revision B on the top of route-top-9 and the application of runs/016: sticky bit 4 gates and a spare flop, no marker on the change, XOR PASS; kpn_app_b and kpn_top_b SIGNOFF PASS (29 and 30, --record)
+     - app +4.6, top +48.1
+     - 0
+     - app +6.9, top +5.2
+     - 0
+     - no marker on the change
+     - unchanged
+     - :doc:`019-top-closure`
 
 Testbench and mutants
 ---------------------

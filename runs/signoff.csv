@@ -12,6 +12,19 @@ kpn_app,setup_slack_ns,0.005429
 kpn_app,synth_cells,20245
 kpn_app,timed_endpoints,16528
 kpn_app,wire_length_um,122405
+kpn_app_b,bench_pixels_per_kclock,1000
+kpn_app_b,cell_area_um2,3764.61
+kpn_app_b,core_area_um2,12630.7
+kpn_app_b,die_area_um2,13208.3
+kpn_app_b,excepted_endpoints,0
+kpn_app_b,exceptions,2
+kpn_app_b,hold_slack_ns,0.00686
+kpn_app_b,period_ns,0.8417
+kpn_app_b,power_mw,33.5719
+kpn_app_b,setup_slack_ns,0.00456
+kpn_app_b,synth_cells,20270
+kpn_app_b,timed_endpoints,16528
+kpn_app_b,wire_length_um,122630
 kpn_gen,bench_pixels_per_kclock,1000
 kpn_gen,cell_area_um2,5788.52
 kpn_gen,core_area_um2,14616.4
@@ -39,3 +52,17 @@ kpn_top,setup_slack_ns,0.052316
 kpn_top,synth_cells,7299
 kpn_top,timed_endpoints,13434
 kpn_top,wire_length_um,281450
+kpn_top_b,bench_pixels_per_kclock,1000
+kpn_top_b,cell_area_um2,1858.48
+kpn_top_b,core_area_um2,102383
+kpn_top_b,die_area_um2,103870
+kpn_top_b,excepted_endpoints,440
+kpn_top_b,exceptions,10
+kpn_top_b,hold_slack_ns,0.003421
+kpn_top_b,max_delays_ns,0.8417
+kpn_top_b,period_ns,0.8417
+kpn_top_b,power_mw,185.286
+kpn_top_b,setup_slack_ns,0.04806
+kpn_top_b,synth_cells,7297
+kpn_top_b,timed_endpoints,13438
+kpn_top_b,wire_length_um,281641

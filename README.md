@@ -44,9 +44,11 @@ too.
 Revision B, the metal-only respin with the rounding and the kernel-wait
 bit, is an ECO on these bases: its RTL and bench changes are patches in
 `eco/`, its layout changes are `flow/respin/`, and `signoff/kpn_app_b.toml`
-and `signoff/kpn_top_b.toml` sign it off with a `[frozen]` table. kpn_gen
-does not change in revision B. `make handoff` builds the hand-off views of
-both revisions.
+and `signoff/kpn_top_b.toml` sign it off with a `[frozen]` table. On the
+bases above, both pass (kpn_app_b 29 checks, kpn_top_b 30, runs/019): the
+rounding takes 21 spare gates and the kernel-wait bit 4 and a spare flop,
+no base cell moves, and the XOR below M1 is empty. kpn_gen does not change
+in revision B. `make handoff` builds the hand-off views of both revisions.
 
 Each level's sessions run at the thread counts of the recorded builds
 (kpn_gen 4 and 5 for detailed routing, kpn_app 4, kpn_top 6), unless
@@ -106,10 +108,9 @@ review or a failing test, and its own record in `runs/`.
 - The luma stage's registers stay at the gap between the west banks: a
   block of its port registers at the west pins missed setup by 246 ps, and
   the clock-side repair found nothing to do (runs/019).
-- Revision B: `kpn_app_b` passes its sign-off on the runs/016 base; the top
-  is respun on the base of runs/019 (runs/019). Neither revision was
-  signed off in one `make signoff` with revision A, and `make handoff` ran
-  on the runs/016 build only.
+- Revision B was signed off by hand in a clone (runs/019), not in one
+  `make signoff` with revision A, which does not build it yet, and `make
+  handoff` ran on the runs/016 build only. No release run was made.
 - Two surviving mutants change the ports only where the specification
   leaves them free (bank 3's written tag, one FIFO entry's clock gate), so
   no test was found for them (runs/020). Seven survivors in all stand in
