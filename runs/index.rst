@@ -310,6 +310,16 @@ standard cells without taps and macros.
      - not applicable
      - not applicable
      - :doc:`017-partition-views`
+   * - repeat-1
+     - kpn_gen, kpn_app
+     - two builds of each partition with the mirroring step in a session of its own: byte for byte the same at every stage, and the same as runs/016
+     - gen +13.5, app +4.6 (databases of runs/016)
+     - 0
+     - gen +7.4, app +6.9
+     - 0
+     - 0
+     - 5,788.5 / 3,764.6
+     - :doc:`018-repeatable-build`
    * - route-top-9
      - kpn_top
      - derated views, tap-ordered scan chains, repeaters in the global stage, bank grid inside the halo; on the partitions of runs/016; sign-off PASS (30 with --record), flat, scan, spare, SLVT and view checks pass

@@ -78,7 +78,7 @@ estimate_parasitics -placement
 # Legalize
 progress "detailed placement"
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

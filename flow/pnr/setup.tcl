@@ -225,6 +225,54 @@ proc pin_side {inst} {
   return $side
 }
 
+# Mirror cells to shorten wires, in a session of its own
+# optimize_mirroring takes nets of equal length in the order of their addresses,
+# which the stage's multi-threaded steps leave different from run to run (4,196 or
+# 4,197 cells mirrored on the same placement). A session that only reads the
+# database gives the same order every time, so the step runs there and its
+# orientations are copied back.
+proc mirror_cells {} {
+  global build_dir stage_name
+  set copy $build_dir/${stage_name}_mirror.odb
+  write_db $copy
+  set script [string map [list @copy@ $copy] {
+    if {[catch {
+      read_db @copy@
+      foreach inst [[ord::get_db_block] getInsts] {
+        set before([$inst getId]) [$inst getOrient]
+      }
+      optimize_mirroring
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getOrient] ne $before([$inst getId])} {
+          puts "mirror [$inst getId] [$inst getOrient]"
+        }
+      }
+      puts "mirror done"
+    } message]} {
+      puts $message
+      exit 1
+    }
+    exit
+  }]
+  set text [exec [info nameofexecutable] -no_init -no_splash << $script 2>@1]
+  file delete $copy
+  if {[lsearch -exact [split $text \n] "mirror done"] < 0} {
+    error "mirroring session failed:\n$text"
+  }
+
+  # Copy the orientations, keeping each cell's lower-left corner
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^mirror (\d+) (\S+)$} $line -> id orient]} {
+      [odb::dbInst_getInst [block] $id] setLocationOrient $orient
+      incr count
+    } elseif {[string match {*DPL-*} $line]} {
+      puts $line
+    }
+  }
+  puts "Mirrored cells copied back: $count"
+}
+
 proc progress {text} {
   global stage_start
   puts [format "-- %s (%.0f s)" $text [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
