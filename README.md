@@ -37,9 +37,9 @@ Every level passes its full sign-off run in both modes, and
   (`make check-views`, runs/017).
 
 That build was not made by one uninterrupted `make signoff` from an empty
-folder, and the flow's partition scripts changed after it for
-repeatability (runs/018), so the next clean run rebuilds both partitions
-too.
+folder. The partitions' scripts changed after it for repeatability: two
+fresh builds of each partition now agree byte for byte at every stage, and
+with runs/016 (runs/018).
 
 Revision B, the metal-only respin with the rounding and the kernel-wait
 bit, is an ECO on these bases: its RTL and bench changes are patches in
@@ -96,9 +96,10 @@ review or a failing test, and its own record in `runs/`.
 
 - The build of record is not yet one uninterrupted `make signoff` from an
   empty build folder: the partitions come from runs/016 and the top from
-  runs/019, and the partition scripts changed after both (runs/018).
-- Repeatability: runs/018 gives the steps that did not repeat and what was
-  done about each; two builds of the top at one commit were not compared.
+  runs/019.
+- Repeatability: the top's tree stage still runs `optimize_mirroring` in
+  its own session, and two builds of the top at one commit were not
+  compared (runs/018).
 - The views' setup checks at the partitions' inputs carry no derate, and the
   global stage leaves 27 partition inputs above the 100 ps of slew that the
   views assume (runs/017, runs/019); flat timing judges those paths.
