@@ -322,7 +322,7 @@ standard cells without taps and macros.
      - :doc:`018-repeatable-build`
    * - route-top-9
      - kpn_top
-     - derated views, tap-ordered scan chains, repeaters in the global stage, bank grid inside the halo; on the partitions of runs/016; sign-off PASS (30 with --record), flat, scan, spare, SLVT and view checks pass
+     - derated views, tap-ordered scan chains, repeaters in the global stage, bank grid inside the halo; on the partitions of runs/016; sign-off PASS (29, record renewed with --record), flat, scan, spare, SLVT and view checks pass
      - +52.3
      - 0
      - +5.2 (+3.4 at SS)

@@ -25,8 +25,10 @@ Every level passes its full sign-off run in both modes, and
 - kpn_gen and kpn_app are those of the clean build of runs/016, made from
   their RTL in an empty build folder by the scripts of commit `a48a967`.
 - kpn_top was rebuilt on those partitions by the scripts of commit
-  `7644d4c` (runs/019) and passes its sign-off with 30 checks, `record`
-  among them after its row was renewed. Its setup margin at SS is +52.3 ps
+  `7644d4c` (runs/019) and passes its sign-off: 29 checks pass, and
+  `record`, which failed only on the figures that improved against the
+  row of runs/016, was renewed by a run with `--record`. Its setup margin
+  at SS is +52.3 ps
   (+7.7 ps in runs/016), its VSS drop 1.70% (1.94%), and it holds 2,123
   hold buffers (3,257).
 - The project's checks pass on that build: flat timing in both modes at SS
