@@ -271,7 +271,7 @@ repair_timing -hold -hold_margin $tree(hold_margin) -max_buffer_percent 35
 # Legalize
 progress "detailed placement"
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 connect_supplies
 estimate_parasitics -placement
