@@ -54,20 +54,37 @@ early: early-gen early-app early-top
 test: bench test-flow early
 test-flow: place-gen check-place-gen check-bad-case
 
-# Every level from the netlist to GDS, its sign-off run, and the project's own
-# checks, each with its bad case. The partitions come first, since the top's run
-# needs theirs. The top is built while the partitions are signed off, because it
-# reads only their views. Each of the two runs its own make, so that the top
-# keeps a job slot of its own at any -j.
+# Every level of both revisions from the netlist to GDS, their sign-off runs, and
+# the project's own checks, each with its bad case.
+# Revision A: the partitions come first, since the top's run needs theirs. The
+# top is built while the partitions are signed off, because it reads only their
+# views. Each of the two runs its own make, so that the top keeps a job slot of
+# its own at any -j. The partitions' runs go one at a time, so that runs that
+# record their figures (SIGNOFF_FLAGS=--record) never write runs/signoff.csv
+# together.
+# Revision B is built from revision A's routed databases: the application's
+# respin and its views while the tile is routed, its sign-off beside the top's
+# build, the top's respin beside the top's sign-off, and the top's sign-off of
+# revision B last, since it names the application's report.
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory final-gen final-app
+	@$(MAKE) --no-print-directory final-gen final-app respin-app views-app-b
 	@$(MAKE) --no-print-directory final-top & top=$$!; \
-	  $(MAKE) --no-print-directory signoff-gen signoff-app; partitions=$$?; \
+	  $(MAKE) --no-print-directory -j1 signoff-gen signoff-app signoff-app-b; partitions=$$?; \
 	  wait $$top && test $$partitions -eq 0
-	@$(MAKE) --no-print-directory signoff-top
-	@$(MAKE) --no-print-directory checks check-place-gen check-place-app check-place-top check-timing check-views
-	@$(MAKE) --no-print-directory checks-bad check-bad-case check-timing-bad check-feed-points-bad check-views-bad
+	@$(MAKE) --no-print-directory signoff-top respin-top
+	@$(MAKE) --no-print-directory signoff-top-b checks check-place-gen check-place-app check-place-top check-timing \
+	  check-views checks-b
+	@$(MAKE) --no-print-directory checks-bad check-bad-case check-timing-bad check-feed-points-bad check-views-bad \
+	  checks-b-bad check-handoff-sdc-bad
+
+# Release: the whole sign-off of both revisions with the release bars, under which
+# an open item fails, its figures recorded in runs/signoff.csv, and then the
+# hand-off views of both revisions and the README's picture of the top.
+.PHONY: release
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	@$(MAKE) --no-print-directory handoff image-top-labelled
 
 .PHONY: clean
 clean:

@@ -12,6 +12,7 @@ ECO_CHANGES_sticky := sticky
 ECO_CHANGES_b := rounding sticky
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh))
 ECO_THREADS ?= 2
+ECO_SIGNOFF_THREADS ?= 4
 eco_patches = $(foreach change,$(ECO_CHANGES_$(1)),eco/$(change)/rtl.patch eco/$(change)/tb.patch)
 
 # Patched copies
@@ -111,7 +112,7 @@ bench-app-b bench-top-b: bench-%-b: $(ECO_B)/copy.done
 
 signoff-app-b: $(ECO_B)/copy.done $(ECO_B)/kpn_app/synth.v $(RESPIN_APP)/final.gds $(RESPIN_APP)/final.v
 	@echo "signoff: kpn_app revision B, log in $(ECO_B)/kpn_app/signoff.log"
-	@$(SIGNOFF) run $(ECO_SIGNOFF_APP) -j $(ECO_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_B)/kpn_app/signoff \
+	@$(SIGNOFF) run $(ECO_SIGNOFF_APP) -j $(ECO_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_B)/kpn_app/signoff \
 	  >$(ECO_B)/kpn_app/signoff.log 2>&1 || { tail -1 $(ECO_B)/kpn_app/signoff.log; exit 1; }
 	@tail -1 $(ECO_B)/kpn_app/signoff.log
 
@@ -119,7 +120,7 @@ signoff-top-b: $(ECO_B)/copy.done $(ECO_B)/kpn_top/synth.v $(RESPIN_TOP)/final.g
 	@test -f $(ECO_B)/kpn_app/signoff/report.json || \
 	  { echo "signoff: kpn_top revision B needs the application's run first (make signoff-app-b)"; exit 1; }
 	@echo "signoff: kpn_top revision B, log in $(ECO_B)/kpn_top/signoff.log"
-	@$(SIGNOFF) run $(ECO_SIGNOFF_TOP) -j $(ECO_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_B)/kpn_top/signoff \
+	@$(SIGNOFF) run $(ECO_SIGNOFF_TOP) -j $(ECO_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_B)/kpn_top/signoff \
 	  >$(ECO_B)/kpn_top/signoff.log 2>&1 || { tail -1 $(ECO_B)/kpn_top/signoff.log; exit 1; }
 	@tail -1 $(ECO_B)/kpn_top/signoff.log
 
@@ -178,3 +179,52 @@ bench-b-bad: $(ECO_SIM)/bad_frozen/Vkpn_tb $(ECO_SIM)/bad_top/Vkpn_tb
 	@grep -m1 "BENCH FAIL.*kernel-wait bit 0 after feature pauses" $(call eco_sim_log,bad_top,+test=pauses$(comma)+seed=4) || \
 	  { echo "bench: the frozen top failed, but not on the kernel-wait bit"; exit 1; }
 	@echo "bench: failed as it must"
+
+# Project checks on revision B
+# The checks of revision A on the respun levels: the scan shift through every
+# chain of the respun databases against the base's stitching report (same chains,
+# same lengths), the four-state reset simulation on the netlists of revision B,
+# flat timing across the hierarchy at SS and FF in both modes on the respun
+# netlists and parasitics, and the spares left after the respin. The tile is
+# that of revision A. Each part runs, and the target fails if one of them does.
+CHECKS_B := $(BUILD)/checks-b
+NETLISTS_B := $(ECO_B)/kpn_top/synth.v $(BUILD)/kpn_gen/synth.v $(ECO_B)/kpn_app/synth.v
+TIMING_B := TIMING_DIR=$(BUILD)/checks-timing-b \
+  TIMING_NETLIST_kpn_app=$(RESPIN_APP)/final.v TIMING_SPEF_kpn_app=$(RESPIN_APP)/final.spef \
+  TIMING_NETLIST_kpn_top=$(RESPIN_TOP)/final.v TIMING_SPEF_kpn_top=$(RESPIN_TOP)/final.spef
+
+.PHONY: checks-b check-scan-b check-xprop-netlist-b check-flat-b check-spares-b
+check-scan-b: $(RESPIN_APP)/final.odb $(RESPIN_TOP)/final.odb
+	@status=0; \
+	$(CHECK_ENV) SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) checks/scan.sh kpn_app $(RESPIN_APP)/final.odb \
+	  $(RESPIN_BASE_APP)/place.log $(CHECKS_B)/scan/kpn_app || status=1; \
+	$(CHECK_ENV) SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) checks/scan.sh kpn_top $(RESPIN_TOP)/final.odb \
+	  $(RESPIN_BASE_TOP)/place.log $(CHECKS_B)/scan/kpn_top || status=1; \
+	exit $$status
+
+check-xprop-netlist-b: $(NETLISTS_B)
+	@echo "xprop: netlists of revision B"
+	@$(TIMING_MAKE) check-xprop-netlist NETLISTS="$(NETLISTS_B)" CHECKS=$(CHECKS_B)
+
+check-flat-b: $(RESPIN_APP)/final.v $(RESPIN_APP)/final.spef $(RESPIN_TOP)/final.v $(RESPIN_TOP)/final.spef
+	@echo "flat: revision B, the respun application and top with the tile of revision A"
+	@$(TIMING_MAKE) check-flat $(TIMING_B)
+
+check-spares-b: $(RESPIN_APP)/final.odb $(RESPIN_TOP)/final.odb
+	@mkdir -p $(CHECKS_B)/spares
+	@status=0; \
+	$(SPARE_ENV) DESIGN=$(RESPIN_APP)/final.odb LABEL=kpn_app_b $(OPENROAD) -no_init -no_splash -exit checks/spares.tcl 2>&1 | \
+	  tee $(CHECKS_B)/spares/kpn_app.log | grep "^spares:" || status=1; \
+	$(SPARE_ENV) DESIGN=$(RESPIN_TOP)/final.odb LABEL=kpn_top_b $(OPENROAD) -no_init -no_splash -exit checks/spares.tcl 2>&1 | \
+	  tee $(CHECKS_B)/spares/kpn_top.log | grep "^spares:" || status=1; \
+	exit $$status
+
+checks-b:
+	@status=0; for check in check-scan-b check-xprop-netlist-b check-flat-b check-spares-b check-respin-xor \
+	  check-respin-rounding bench-eco-rounding bench-eco-sticky; do $(TIMING_MAKE) $$check || status=1; done; exit $$status
+
+# Bad cases of revision B's own checks
+.PHONY: checks-b-bad
+checks-b-bad:
+	@status=0; for check in bench-b-bad check-respin-xor-bad check-respin-rounding-bad; do \
+	  $(TIMING_MAKE) $$check || status=1; done; exit $$status

@@ -59,6 +59,13 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def $(PNR_DIR)/image.py
 	@echo "image: $(TOP) final"
 	@klayout -zz -r $(PNR_DIR)/image.py -rd def_file=$(TOP_DIR)/final.def -rd png=$@ -rd lefs="$(top_lefs)"
 
+# Labelled picture for the README
+# The reserved bands are read from the DEF's blockages, so no settings file is named.
+$(TOP_DIR)/final_labelled.png: $(TOP_DIR)/final.def $(PNR_DIR)/labelled_image.py
+	@echo "image: $(TOP) final, labelled"
+	@klayout -zz -r $(PNR_DIR)/labelled_image.py -rd def_file=$(TOP_DIR)/final.def -rd png=$@ -rd lefs="$(top_lefs)" \
+	  -rd blocks="$(PNR_BLOCKS_$(TOP))"
+
 # Feed points of the supply for the drop analysis
 TOP_SOURCES := signoff/$(TOP).power.toml
 $(TOP_SOURCES): $(TOP_DIR)/final.odb $(ROUTE_DIR)/top_sources.tcl
@@ -67,7 +74,7 @@ $(TOP_SOURCES): $(TOP_DIR)/final.odb $(ROUTE_DIR)/top_sources.tcl
 	  >$(TOP_DIR)/sources.log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/sources.log | tail -5; exit 1; }
 	@grep "^Feed points" $(TOP_DIR)/sources.log
 
-.PHONY: cts-top trunk-top global-top route-top eco-top hold-top patch-top final-top sources-top signoff-top
+.PHONY: cts-top trunk-top global-top route-top eco-top hold-top patch-top final-top image-top-labelled sources-top signoff-top
 cts-top: $(TOP_DIR)/cts.odb
 trunk-top: $(TOP_DIR)/trunk.odb
 global-top: $(TOP_DIR)/global.odb
@@ -76,6 +83,7 @@ eco-top: $(TOP_DIR)/eco.odb
 hold-top: $(TOP_DIR)/hold.odb
 patch-top: $(TOP_DIR)/patch.odb
 final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.png
+image-top-labelled: $(TOP_DIR)/final_labelled.png
 sources-top: $(TOP_SOURCES)
 
 # Full sign-off of the routed top, both modes
