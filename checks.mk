@@ -144,3 +144,25 @@ checks-bad: check-xprop-bad check-scan-bad check-slvt-bad check-spares-bad
 .PHONY: check-feed-points-bad
 check-feed-points-bad: $(BUILD)/kpn_top/pdn.odb $(BUILD)/kpn_gen/final.odb $(BUILD)/kpn_app/final.odb
 	@$(CHECK_ENV) checks/feed_points_bad.sh $^ $(CHECKS)/feed_points
+
+# Two builds of one level, stage by stage
+# Databases and netlists must agree byte for byte. SPEF may differ in its *DATE
+# line and GDS in its dates.
+.PHONY: check-repeat check-repeat-bad
+check-repeat:
+	@test -n "$(REPEAT_FIRST)" && test -n "$(REPEAT_SECOND)" || \
+	  { echo "repeat: FAIL give REPEAT_FIRST and REPEAT_SECOND, the folders of two builds of one level"; exit 1; }
+	@echo "repeat: $(REPEAT_FIRST) against $(REPEAT_SECOND)"
+	@$(PYTHON) checks/compare_builds.py $(REPEAT_FIRST) $(REPEAT_SECOND)
+
+# Two builds whose parasitics differ in one net's capacitance must fail.
+REPEAT_BAD_CASE := tests/cases/checks_repeat_differ
+check-repeat-bad:
+	@echo "repeat: $(REPEAT_BAD_CASE), which must fail"
+	@mkdir -p $(CHECKS)/repeat
+	@if $(PYTHON) checks/compare_builds.py $(REPEAT_BAD_CASE)/first $(REPEAT_BAD_CASE)/second >$(CHECKS)/repeat/bad.log 2>&1; then \
+	  cat $(CHECKS)/repeat/bad.log; echo "repeat: the bad case passed"; exit 1; fi
+	@cat $(CHECKS)/repeat/bad.log
+	@grep -q "^repeat: FAIL 1 of 2 outputs differ: final.spef$$" $(CHECKS)/repeat/bad.log || \
+	  { echo "repeat: the bad case failed without the changed parasitics"; exit 1; }
+	@echo "repeat: failed as it must"
