@@ -8,112 +8,102 @@ for every output pixel from four INT8 features. It is built in ASAP7 for
 partition `kpn_app` and the top `kpn_top` with four kernel banks, 12 SRAMs
 in all.
 
-![kpn_top routed](doc/images/kpn_top_final.png)
+![kpn_top routed](doc/images/kpn_top_labelled.png)
 
-The picture is the routed top of runs/019 (`make final-top`, drawn by
-`flow/pnr/image.py`): the four tiles in the corners, the banks beside them,
-the application in the middle and the M7 power straps outside the reserved
-bands.
+The routed top of runs/019, drawn by `make image-top-labelled`
+(`flow/pnr/labelled_image.py`). The four tiles take the corners, each with
+its reserved M7 band, the four banks stand in the channels beside the
+application, and the top's own logic fills the gaps between them.
 
 ## Status
 
-The RTL, the testbench and the flow to GDS are complete at full size. The
-RTL is frozen at commit `75f6467`, and the outlines are frozen with it.
-Every level passes its full sign-off run in both modes, and
-`signoff/pending` is empty:
+Both revisions are built and signed off, but not yet by one run. Every
+level of revision A passes its full sign-off run in both modes, and
+`signoff/pending` is empty. kpn_gen and kpn_app are those of the clean
+build of runs/016, and kpn_top was rebuilt on them by the scripts of commit
+`7644d4c` (runs/019). Revision B, the metal-only respin with the rounding in
+`kpn_app` and the sticky kernel-wait bit in `kpn_top`, passes at both
+changed levels on those bases (kpn_app_b 29 checks, kpn_top_b 30), signed
+off by hand in a clone of commit `97aba99` (runs/019). The project's checks
+pass on both revisions, and each bad case fails as it must.
 
-- kpn_gen and kpn_app are those of the clean build of runs/016, made from
-  their RTL in an empty build folder by the scripts of commit `a48a967`.
-- kpn_top was rebuilt on those partitions by the scripts of commit
-  `7644d4c` (runs/019) and passes its sign-off: 29 checks pass, and
-  `record`, which failed only on the figures that improved against the
-  row of runs/016, was renewed by a run with `--record`. Its setup margin
-  at SS is +52.3 ps
-  (+7.7 ps in runs/016), its VSS drop 1.70% (1.94%), and it holds 2,123
-  hold buffers (3,257).
-- The project's checks pass on that build: flat timing in both modes at SS
-  and FF, the clock checks, the scan shift through every chain of the
-  top's routed database, spare cells and SLVT share. The top's sign-off on
-  the partitions' views agrees with flat timing within 4.2 ps on the worst
-  paths across the partitions' edges, hold at FF and setup at SS
-  (`make check-views`, runs/017).
+`make signoff` now builds and signs off both revisions from the RTL:
+revision A, then revision B from revision A's routed databases, with the
+project's checks on both. `make release` runs it with the release bars and
+the figures recorded, then builds the hand-off views. With the release
+bars, kpn_app and kpn_top pass on the builds above (29 and 30 checks). Two
+builds of each partition agree byte for byte (runs/018), and the top's tree
+stage now mirrors in a session of its own too: a build of the top by the
+present scripts reproduces the final database, netlist, parasitics and
+layout of runs/019 (runs/021).
 
-That build was not made by one uninterrupted `make signoff` from an empty
-folder. The partitions' scripts changed after it for repeatability: two
-fresh builds of each partition now agree byte for byte at every stage, and
-with runs/016 (runs/018).
+The release run, one `make release` on a clean clone from an empty build
+folder, has not been recorded, so release 1.0 is not declared.
 
-Revision B, the metal-only respin with the rounding and the kernel-wait
-bit, is an ECO on these bases: its RTL and bench changes are patches in
-`eco/`, its layout changes are `flow/respin/`, and `signoff/kpn_app_b.toml`
-and `signoff/kpn_top_b.toml` sign it off with a `[frozen]` table. On the
-bases above, both pass (kpn_app_b 29 checks, kpn_top_b 30, runs/019): the
-rounding takes 21 spare gates and the kernel-wait bit 4 and a spare flop,
-no base cell moves, and the XOR below M1 is empty. kpn_gen does not change
-in revision B. `make handoff` builds the hand-off views of both revisions.
+| Level | Revision A | Revision B |
+|---|---|---|
+| `kpn_gen` | PASS 28, setup +13.5 ps, hold +7.4 ps (runs/016) | the base of revision A |
+| `kpn_app` | PASS 28, setup +4.6 ps, hold +6.9 ps (runs/016) | PASS 29, setup +4.6 ps, hold +6.9 ps, 21 spare gates (runs/019) |
+| `kpn_top` | PASS 29, setup +52.3 ps, hold +5.2 ps (runs/019) | PASS 30, setup +48.1 ps, hold +5.2 ps, 4 spare gates and a spare flop (runs/019) |
+### Targets
 
-Each level's sessions run at the thread counts of the recorded builds
-(kpn_gen 4 and 5 for detailed routing, kpn_app 4, kpn_top 6), unless
-`NUM_THREADS` or `ROUTE_THREADS` is given.
+Setup is read at SS (0.63 V, 100 C) and hold at FF, in function mode, with
+5% OCV and the specified uncertainty. TNS is 0 at every corner of every
+level in both modes. Figures name their run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | sign-off: kpn_app +4.6 ps, kpn_gen +13.5 ps (runs/016), kpn_top +52.3 ps; flat +13.6 ps | runs/019 |
-| Hold at FF | >= 0 | sign-off: kpn_app +6.9 ps, kpn_gen +7.4 ps (runs/016), kpn_top +5.2 ps (+3.4 ps at SS); flat +5.2 ps | runs/019 |
-| Throughput | 1 pixel per clock within a row (goal 1000 a kilo-clock or more at 25 multipliers) | 1000 pixels a kilo-clock | bench `workload` |
-| Latency | at most 10 clocks | 9 clocks on every pixel of every run | bench |
-| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | routed: tile 41,612, application 25,356 (runs/016), top 12,591 with 2,123 hold buffers; about 204,000 in all (see the specification, Planned size) | runs/019 |
-| Outlines | frozen at the RTL freeze: die at most 15,200 um2 (tile), 13,250 (application), 104,200 (top) | tile 155.95 x 97.20 um (15,158 um2), application 64.37 x 205.20 um (13,209 um2), top 469.15 x 221.40 um (103,870 um2) | runs/016 |
-| SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5% (runs/016), kpn_top 8.4% (final databases) | `make check-slvt`, runs/019 |
-| Partition utilization | 52% +/- 2 routed | kpn_app 52.49%, kpn_gen 50.57% | runs/016 |
-| Channels | at most 12 um | 10.82 um | runs/007 |
-| Top aspect | about 2:1 | 469.15 x 221.40 um (2.12) | runs/016 |
-| M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | `make check-place-top`, runs/016 |
-| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | fed at the top's strap crossings: kpn_app 0.51%, kpn_gen 0.85% (VSS) (runs/016), kpn_top 1.85% VDD, 1.70% VSS | runs/019 |
-| Power | | kpn_app 33.6 mW, kpn_gen 26.6 mW (runs/016), whole top 185.3 mW at TT on the workload | runs/019 |
-| Slot path | one clock | flat: +115.7 ps setup at SS, +78.8 ps hold at FF | runs/019 |
-| Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | `make test` |
-| Spare cells | 2% of cell area, 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um (runs/016); kpn_top 3.85%, 24.2 um (final databases) | `make check-spares`, runs/019 |
-| Sign-off | SIGNOFF PASS at every level | kpn_app PASS, kpn_gen PASS (runs/016); kpn_top PASS | runs/019 |
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | setup at SS: kpn_gen +13.5 ps, kpn_app +4.6 ps, kpn_top +52.3 ps; at FF +159.7, +48.2, +176.4 ps; flat +13.6 ps | kpn_app +4.6 ps, kpn_top +48.1 ps; at FF +48.2, +171.7 ps; flat +13.6 ps | runs/016, runs/019 |
+| Hold at FF | >= 0 | kpn_gen +7.4 ps, kpn_app +6.9 ps, kpn_top +5.2 ps; at SS +16.4, +18.6, +3.4 ps; flat +5.2 ps | kpn_app +6.9 ps, kpn_top +5.2 ps; at SS +18.6, +3.4 ps; flat +5.2 ps | runs/016, runs/019 |
+| Throughput | 1 pixel per clock within a row (goal 1000 a kilo-clock or more at 25 multipliers) | 1000 pixels a kilo-clock | 1000 | bench `workload` |
+| Latency | at most 10 clocks | 9 clocks on every pixel of every run | 9 | bench |
+| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | tile 41,612, application 25,356, top 12,591 (2,123 hold buffers); about 204,000 in all (see the specification, Planned size) | same counts; spares take the changes | runs/016, runs/019 |
+| Outlines | frozen: die at most 15,200 um2 (tile), 13,250 (application), 104,200 (top) | 155.95 x 97.20 um (15,158 um2), 64.37 x 205.20 um (13,209 um2), 469.15 x 221.40 um (103,870 um2) | same | runs/016 |
+| Partition utilization | 52% +/- 2 routed | kpn_app 52.49%, kpn_gen 50.57% | same | runs/016 |
+| Top aspect, channels | about 2:1, channels at most 12 um | 2.12, 10.82 um | same | runs/007, runs/016 |
+| M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | same | `make check-place-top`, runs/016 |
+| SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5%, kpn_top 8.4% | base cells unchanged | `make check-slvt`, runs/019 |
+| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | VDD / VSS: kpn_gen 0.74% / 0.85%, kpn_app 0.51% / 0.38%, kpn_top 1.85% / 1.70% | kpn_app 0.51% / 0.38%, kpn_top 1.85% / 1.70% | runs/016, runs/019 |
+| Power at TT on the workload | | kpn_gen 26.6 mW, kpn_app 33.6 mW, whole block 185.3 mW | kpn_app 33.6 mW, whole block 185.3 mW | runs/016, runs/019 |
+| Slot path | one clock | flat: +115.7 ps setup at SS, +78.8 ps hold at FF | same | runs/019 |
+| Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | 100% | `make test`, sign-off |
+| Spare cells | 2% of cell area, within 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um; kpn_top 3.85%, 24.2 um | kpn_app 2.28%, 12.8 um; kpn_top 3.85%, 24.2 um, after the respin | `make check-spares`, `checks-b` |
+| Respin | spare cells only, at most 30 gates a change, M1 and above | | rounding 21 gates, kernel-wait bit 4 gates and one spare flop, no base cell moved, XOR below M1 empty at both levels | runs/019 |
+| Sign-off | SIGNOFF PASS at every level | kpn_gen, kpn_app (runs/016), kpn_top (runs/019) PASS | kpn_app_b, kpn_top_b PASS | runs/016, runs/019 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
 the period at synthesis, and gives up one pixel per clock (runs/001).
 
-### RTL freeze and outline freeze
+### Freezes
 
-The outlines are frozen with the RTL: the limits hold each level's die area
-as a goal (kpn_gen at most 15,200 um2, kpn_app 13,250 um2, kpn_top
-104,200 um2), and the throughput goal is 1000 pixels a kilo-clock, one
-pixel per clock within a row at 25 multipliers. `signoff lock` passes with
-the limits in `signoff/`.
-
-
-The RTL of commit `75f6467` is frozen. Its last changes registered the
-stream flags of the luma and feature inputs, for the setup misses of
-runs/011 (-161.5 ps at SS from `s_axis_luma_tvalid`, -35.8 ps from
-`s_axis_feat_tlast`). Any later change needs a reason from a report, a
-review or a failing test, and its own record in `runs/`.
+The RTL of commit `75f6467` is frozen, and the outlines with it. The
+limits hold each level's die area as a goal (kpn_gen at most 15,200 um2,
+kpn_app 13,250 um2, kpn_top 104,200 um2), and the throughput goal is 1000
+pixels a kilo-clock, one pixel per clock within a row at 25 multipliers.
+`signoff lock` passes with the limits in `signoff/`. Revision B changes
+only copies of the RTL and the testbench, patched by `eco/`, and the
+routed databases from M1 up.
 
 ## Open items
 
-- The build of record is not yet one uninterrupted `make signoff` from an
-  empty build folder: the partitions come from runs/016 and the top from
-  runs/019.
-- Repeatability: the top's tree stage still runs `optimize_mirroring` in
-  its own session, and two builds of the top at one commit were not
-  compared (runs/018).
+- The release run: one `make release` (`make signoff` of both revisions
+  with the release bars, then `make handoff`) on a clean clone from an
+  empty build folder, recorded in runs/ with its time and every verdict,
+  and `runs/signoff.csv` renewed from it. Until then the figures come from
+  runs/016 and runs/019, and `make handoff` has been run only on the build
+  of runs/016.
+- The top's repeatability pair: one build of the top by the present
+  scripts was made (runs/021). The second, the release run's, is not yet
+  compared with it.
+- The hold buffers that the tree stage placed and that routing made
+  unnecessary are not taken out (about 1,100 of the top's 2,123, runs/019),
+  and the banks' clock leads at FF are not fitted to their inputs.
 - The views' setup checks at the partitions' inputs carry no derate, and the
   global stage leaves 27 partition inputs above the 100 ps of slew that the
-  views assume (runs/017, runs/019); flat timing judges those paths.
-- The hold buffers that the tree stage placed and that routing made
-  unnecessary are not taken out (about 1,100 on runs/016, runs/019), and
-  the banks' clock leads at FF are not fitted to their inputs.
-- The luma stage's registers stay at the gap between the west banks: a
-  block of its port registers at the west pins missed setup by 246 ps, and
-  the clock-side repair found nothing to do (runs/019).
-- Revision B was signed off by hand in a clone (runs/019), not in one
-  `make signoff` with revision A, which does not build it yet, and `make
-  handoff` ran on the runs/016 build only. No release run was made.
+  views assume (runs/017, runs/019). Flat timing judges those paths, and
+  the top's sign-off agrees with it within 2.3 ps on the worst of them.
+- The router's restart session (`flow/route/top_droute.tcl`) has not run,
+  because no build since it was written met DRT-1231.
 - Two surviving mutants change the ports only where the specification
   leaves them free (bank 3's written tag, one FIFO entry's clock gate), so
   no test was found for them (runs/020). Seven survivors in all stand in
@@ -121,15 +111,18 @@ review or a failing test, and its own record in `runs/`.
 - The throughput run at 20 multipliers: the testbench may not override the
   parameter.
 - The design is about 60% over the requirements' estimate of 126,000
-  placed cells; the specification's Planned size gives the reason by unit.
+  placed cells. The specification's Planned size gives the reason by unit.
   Every level is within its locked cell bar.
+- The SRAM models are typical only, so power, drop and the timing of paths
+  at an SRAM are estimates (see the integration notes, Estimates).
 
 ## Using the repository
 
 You need the tools of the machine image: Yosys with `read_slang`, OpenROAD
 and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, the
 ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and
-the project's sign-off command `signoff`, which judges every level.
+the project's sign-off command `signoff`, which judges every level. Every
+result is signed off by `signoff` alone.
 
 | Command | What it does |
 |---|---|
@@ -137,29 +130,35 @@ the project's sign-off command `signoff`, which judges every level.
 | `make synth` | synthesis of every level |
 | `make place` | floorplan, power grid, scan and placement of every level |
 | `make final-gen`, `final-app`, `final-top` | a level to GDS |
-| `make signoff` | every level to GDS, sign-off of each and the project's own checks |
-| `make check-xprop`, `check-scan`, `check-slvt`, `check-spares`, `check-timing` | the project's own checks; each has a `-bad` case that must fail |
-| `make respin-app`, `respin-top`, `check-respin-xor`, `check-respin-xor-bad` | the metal-only respins of the routed application and top, and their XOR below M1 (runs/013) |
-| `make eco-b`, `synth-b`, `bench-b`, `bench-b-bad`, `signoff-app-b`, `signoff-top-b` | revision B: the patched copies of the RTL and bench, their netlists, the bench, and the sign-off of each changed level |
+| `make signoff` | both revisions: revision A from the RTL to GDS, revision B from revision A's databases, the sign-off run of every level, and the project's checks on both, each with its bad case (about five hours) |
+| `make release` | `make signoff` with `SIGNOFF_FLAGS="--release --record"`, then the hand-off views and the labelled picture of the top |
+| `make check-xprop`, `check-scan`, `check-slvt`, `check-spares`, `check-timing`, `check-views` | the project's checks on revision A; each has a `-bad` case that must fail |
+| `make checks-b`, `checks-b-bad` | the same checks on revision B (scan shift, four-state reset, flat timing, spares), its XOR below M1, the rounding of the respun clamp and the bench of each change alone, with their bad cases |
+| `make respin-app`, `respin-top`, `signoff-app-b`, `signoff-top-b` | the metal-only respins of the routed application and top, and their sign-off runs |
+| `make eco-b`, `synth-b`, `bench-b`, `bench-b-bad` | revision B's patched copies of the RTL and testbench, their netlists and the bench |
 | `make handoff`, `check-handoff-sdc-bad` | the hand-off views of both revisions with their manifests, and the bad case of the SDC check |
-| `make check-views` | the top on the partitions' views against flat timing, on the worst paths across the partitions' edges |
+| `make check-repeat REPEAT_FIRST=DIR REPEAT_SECOND=DIR` | two builds of a level compared stage by stage, with `check-repeat-bad` |
 
 `build/` holds every generated file. Stages rebuild when the content of
-their inputs changes.
+their inputs changes. Each level's sessions run at pinned thread counts
+(kpn_gen 4, and 5 for detailed routing, kpn_app 4, kpn_top 6), unless
+`NUM_THREADS` or `ROUTE_THREADS` is given, and at those counts two builds
+agree byte for byte (runs/018).
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, design review, constraints |
-| `rtl/` | SystemVerilog, one module per file |
+| `doc/` | specification, interface, integration notes, design review, constraints, release note |
+| `rtl/` | SystemVerilog of revision A, one module per file |
+| `eco/` | RTL and testbench patches of each change of revision B |
 | `sim/` | behavioural models of the fakeram macros |
-| `model/` | bit-exact Python reference model and vector generator |
+| `model/` | bit-exact Python reference model of both revisions and vector generator |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC of every level and mode |
-| `flow/` | Yosys and OpenROAD scripts and make rules |
-| `checks/` | four-state reset, scan shift, SLVT, spare-cell, flat timing and clock-tree checks |
-| `signoff/` | sign-off configurations, with the locked limits |
+| `flow/` | Yosys and OpenROAD scripts and make rules, with the respin (`flow/respin`) and hand-off (`flow/handoff`) |
+| `checks/` | four-state reset, scan shift, SLVT, spare-cell, flat timing, clock-tree, XOR and repeatability checks |
+| `signoff/` | sign-off configurations of both revisions, with the locked limits |
 | `designs/` | design descriptions for sign-off |
-| `runs/` | table and records of the runs |
+| `runs/` | table and records of the runs, and `signoff.csv` |
 | `tests/` | unit tests and test inputs |
