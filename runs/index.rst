@@ -340,6 +340,16 @@ standard cells without taps and macros.
      - no marker on the change
      - unchanged
      - :doc:`019-top-closure`
+   * - repeat-2
+     - kpn_top
+     - the tree stage's mirroring in a session of its own; a build on the partitions of runs/016 reproduces runs/019 from the trunk stage on (one delay buffer's orientation differs in the tree stage's database)
+     - +52.3 (database of runs/019)
+     - 0
+     - +5.2 (+3.4 at SS)
+     - 0
+     - 0
+     - 1,858.5
+     - :doc:`021-top-repeatable`
 
 Testbench and mutants
 ---------------------

@@ -1,0 +1,110 @@
+Repeatable top builds
+=====================
+
+The partitions repeat byte for byte since their mirroring step runs in a
+session of its own (runs/018). The top's clock tree stage still called
+``optimize_mirroring`` in its own session, whose order of nets of equal
+length follows their addresses. Commit 551d018 replaces that call in
+``flow/route/top_cts.tcl`` with ``mirror_cells`` from
+``flow/pnr/setup.tcl``, as the partitions' stages do. Two builds of the top
+by these scripts, in separate folders, are meant to agree at every stage.
+The first of the two was built and agrees with runs/019 from the trunk
+stage on. The second is the top of the release run, which is not yet
+recorded.
+
+Builds
+------
+
+Both builds start from the same partitions. Those of the first build are
+copies of the partitions of runs/016, which two fresh builds reproduce
+byte for byte (runs/018). The second build is the top of the release run,
+which makes its partitions from the RTL in an empty folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Commit
+     - Folder
+     - Command
+   * - first
+     - 551d018
+     - own clone, partitions copied from runs/016
+     - ``make final-top``, with ``-o`` on the partitions' views and layouts
+   * - second
+     - 8e99a3f
+     - clean clone, empty build folder
+     - ``make -j3 release``
+
+Between the two commits, no script or setting that a stage of the top
+reads changed. The commits in between add make rules for revision B, the
+release target, the labelled picture and ``make check-repeat``, and none
+of them is named in a stage's content key.
+
+Both builds ran at the pinned thread counts (6, and 6 for detailed routing).
+
+Comparison
+----------
+
+``make check-repeat`` (``checks/compare_builds.py``) compares two build
+folders stage by stage. Databases, netlists and DEF must agree byte for
+byte, SPEF apart from its ``*DATE`` line and GDS apart from the dates of
+the library and its cells. Its bad case (``make check-repeat-bad``), two
+folders whose SPEF differ in one net's capacitance, fails as it must::
+
+  repeat: FAIL 1 of 2 outputs differ: final.spef
+
+The first build against the top of runs/019, whose tree stage mirrored in
+its own session::
+
+  repeat: place.odb      same
+  repeat: cts.odb        DIFFERS
+  repeat: trunk.odb      same
+  ...
+  repeat: final.odb      same
+  repeat: final.gds      same but the dates
+  repeat: FAIL 1 of 20 outputs differ: cts.odb
+
+The tree stage of runs/019 mirrored 4,836 cells and the first build's
+4,837 (DPL-0020). The one cell is ``clock_delay_u_app_2``, a delay buffer
+of the application's clock branch, placed R180 in one and MX in the other.
+The trunk stage takes the delay buffers out and balances the branches
+again, so from its database on the two agree, and the first build's final
+database, netlist, parasitics and layout are those of runs/019.
+
+The comparison of the two builds at one set of scripts waits for the
+release run's top.
+
+Stage times of the first build
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak memory (GB)
+   * - place
+     - 181
+     - 1.6
+   * - cts, trunk, global
+     - 116, 178, 259
+     - 2.0
+   * - route
+     - 2,018
+     - 12.0
+   * - eco
+     - 114
+     - 2.7
+   * - hold
+     - 1,847
+     - 11.5
+   * - patch
+     - 1,822
+     - 13.5
+   * - final
+     - 92
+     - 2.3
+
+The first build ran beside other work on the machine, so its times are
+longer than those of runs/019 (route 1,656 s, hold 1,536 s, patch 1,738 s).
