@@ -78,12 +78,14 @@ signoff:
 	@$(MAKE) --no-print-directory checks-bad check-bad-case check-timing-bad check-feed-points-bad check-views-bad \
 	  checks-b-bad check-handoff-sdc-bad
 
-# Release: the whole sign-off of both revisions with the release bars, under which
-# an open item fails, its figures recorded in runs/signoff.csv, and then the
-# hand-off views of both revisions and the README's picture of the top.
+# Release: the whole sign-off of both revisions with the release bars, then the
+# hand-off views of both revisions and the README's picture of the top. Under
+# the release bars an open item fails, and every run's figures must lie within
+# 2% of runs/signoff.csv. A release run cannot record its own figures, so the
+# record is renewed by runs with SIGNOFF_FLAGS=--record of their own.
 .PHONY: release
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	@$(MAKE) --no-print-directory handoff image-top-labelled
 
 .PHONY: clean

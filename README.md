@@ -131,7 +131,7 @@ result is signed off by `signoff` alone.
 | `make place` | floorplan, power grid, scan and placement of every level |
 | `make final-gen`, `final-app`, `final-top` | a level to GDS |
 | `make signoff` | both revisions: revision A from the RTL to GDS, revision B from revision A's databases, the sign-off run of every level, and the project's checks on both, each with its bad case (about five hours) |
-| `make release` | `make signoff` with `SIGNOFF_FLAGS="--release --record"`, then the hand-off views and the labelled picture of the top |
+| `make release` | `make signoff` with `SIGNOFF_FLAGS=--release`, then the hand-off views and the labelled picture of the top |
 | `make check-xprop`, `check-scan`, `check-slvt`, `check-spares`, `check-timing`, `check-views` | the project's checks on revision A; each has a `-bad` case that must fail |
 | `make checks-b`, `checks-b-bad` | the same checks on revision B (scan shift, four-state reset, flat timing, spares), its XOR below M1, the rounding of the respun clamp and the bench of each change alone, with their bad cases |
 | `make respin-app`, `respin-top`, `signoff-app-b`, `signoff-top-b` | the metal-only respins of the routed application and top, and their sign-off runs |
