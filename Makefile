@@ -64,19 +64,19 @@ test-flow: place-gen check-place-gen check-bad-case
 # together.
 # Revision B is built from revision A's routed databases: the application's
 # respin and its views while the tile is routed, its sign-off beside the top's
-# build, the top's respin beside the top's sign-off, and the top's sign-off of
-# revision B last, since it names the application's report.
+# build, and the top's respin beside the top's sign-off and revision A's
+# checks. The top's sign-off of revision B comes last, since it names the
+# application's report, beside revision B's checks and the bad cases.
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory final-gen final-app respin-app views-app-b
 	@$(MAKE) --no-print-directory final-top & top=$$!; \
 	  $(MAKE) --no-print-directory -j1 signoff-gen signoff-app signoff-app-b; partitions=$$?; \
 	  wait $$top && test $$partitions -eq 0
-	@$(MAKE) --no-print-directory signoff-top respin-top
-	@$(MAKE) --no-print-directory signoff-top-b checks check-place-gen check-place-app check-place-top check-timing \
-	  check-views checks-b
-	@$(MAKE) --no-print-directory checks-bad check-bad-case check-timing-bad check-feed-points-bad check-views-bad \
-	  checks-b-bad check-handoff-sdc-bad
+	@$(MAKE) --no-print-directory signoff-top respin-top checks check-place-gen check-place-app check-place-top \
+	  check-timing check-views
+	@$(MAKE) --no-print-directory signoff-top-b checks-b checks-bad check-bad-case check-timing-bad check-feed-points-bad \
+	  check-views-bad checks-b-bad check-handoff-sdc-bad
 
 # Release: the whole sign-off of both revisions with the release bars, then the
 # hand-off views of both revisions and the README's picture of the top. Under
