@@ -7,18 +7,17 @@ session of its own (runs/018). The top's clock tree stage still called
 length follows their addresses. Commit 551d018 replaces that call in
 ``flow/route/top_cts.tcl`` with ``mirror_cells`` from
 ``flow/pnr/setup.tcl``, as the partitions' stages do. Two builds of the top
-by these scripts, in separate folders, are meant to agree at every stage.
-The first of the two was built and agrees with runs/019 from the trunk
-stage on. The second is the top of the release run, which is not yet
-recorded.
+by these scripts, in separate folders, agree at every stage, and from the
+trunk stage on they agree with runs/019.
 
 Builds
 ------
 
 Both builds start from the same partitions. Those of the first build are
 copies of the partitions of runs/016, which two fresh builds reproduce
-byte for byte (runs/018). The second build is the top of the release run,
-which makes its partitions from the RTL in an empty folder.
+byte for byte (runs/018). The second build is the top of the release run
+(runs/022), which made its partitions from the RTL in an empty folder and
+reproduced those of runs/016 at every stage.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +33,7 @@ which makes its partitions from the RTL in an empty folder.
    * - second
      - 8e99a3f
      - clean clone, empty build folder
-     - ``make -j3 release``
+     - ``make -j3 release`` (runs/022)
 
 Between the two commits, no script or setting that a stage of the top
 reads changed. The commits in between add make rules for revision B, the
@@ -72,8 +71,23 @@ The trunk stage takes the delay buffers out and balances the branches
 again, so from its database on the two agree, and the first build's final
 database, netlist, parasitics and layout are those of runs/019.
 
-The comparison of the two builds at one set of scripts waits for the
-release run's top.
+The two builds by the present scripts (``make check-repeat
+REPEAT_FIRST=... REPEAT_SECOND=...`` on their ``build/kpn_top``)::
+
+  repeat: synth.v        same
+  repeat: place.odb      same
+  repeat: cts.odb        same
+  repeat: trunk.odb      same
+  ...
+  repeat: hold.spef      same but the *DATE line
+  repeat: patch.odb      same
+  repeat: final.odb      same
+  repeat: final.gds      same but the dates
+  repeat: PASS 20 outputs agree
+
+Both mirrored 4,837 cells in the tree stage. The release run's top took
+1,560 s to route, 1,572 s for its hold stage and 1,737 s for its patch
+stage.
 
 Stage times of the first build
 ------------------------------

@@ -342,7 +342,7 @@ standard cells without taps and macros.
      - :doc:`019-top-closure`
    * - repeat-2
      - kpn_top
-     - the tree stage's mirroring in a session of its own; a build on the partitions of runs/016 reproduces runs/019 from the trunk stage on (one delay buffer's orientation differs in the tree stage's database)
+     - the tree stage's mirroring in a session of its own; two builds, one on the partitions of runs/016 and one in the release run, agree at all 20 outputs, and with runs/019 from the trunk stage on
      - +52.3 (database of runs/019)
      - 0
      - +5.2 (+3.4 at SS)

@@ -33,9 +33,9 @@ project's checks on both. `make release` runs it with the release bars and
 the figures recorded, then builds the hand-off views. With the release
 bars, kpn_app and kpn_top pass on the builds above (29 and 30 checks). Two
 builds of each partition agree byte for byte (runs/018), and the top's tree
-stage now mirrors in a session of its own too: a build of the top by the
-present scripts reproduces the final database, netlist, parasitics and
-layout of runs/019 (runs/021).
+stage now mirrors in a session of its own too: two builds of the top by
+the present scripts agree at every stage, and reproduce the final
+database, netlist, parasitics and layout of runs/019 (runs/021).
 
 The release run, one `make release` on a clean clone from an empty build
 folder, has not been recorded, so release 1.0 is not declared.
@@ -92,9 +92,6 @@ routed databases from M1 up.
   and `runs/signoff.csv` renewed from it. Until then the figures come from
   runs/016 and runs/019, and `make handoff` has been run only on the build
   of runs/016.
-- The top's repeatability pair: one build of the top by the present
-  scripts was made (runs/021). The second, the release run's, is not yet
-  compared with it.
 - The hold buffers that the tree stage placed and that routing made
   unnecessary are not taken out (about 1,100 of the top's 2,123, runs/019),
   and the banks' clock leads at FF are not fitted to their inputs.
@@ -143,7 +140,7 @@ result is signed off by `signoff` alone.
 their inputs changes. Each level's sessions run at pinned thread counts
 (kpn_gen 4, and 5 for detailed routing, kpn_app 4, kpn_top 6), unless
 `NUM_THREADS` or `ROUTE_THREADS` is given, and at those counts two builds
-agree byte for byte (runs/018).
+agree byte for byte (runs/018, runs/021).
 
 ## Layout of the repository
 
