@@ -642,6 +642,12 @@ tile, 25% in the application and 89% in the top.
      - 13,760
      -
 
+The top was rebuilt after that build with fewer hold buffers and repeaters
+(run record "The top's weaknesses fixed at their causes"). Its
+release build holds 12,591 placed cells, 2,123 of them hold buffers, so the
+block holds about 204,000 (run record "Release run: both revisions from an
+empty folder").
+
 Tap cells and fillers are left out of every count above. A tile has 1,590
 tap cells, the application 1,934 and the top 3,933. The outlines in
 `Floorplan and clocking`_ were derived from the synthesized cells, and they

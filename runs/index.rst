@@ -350,6 +350,16 @@ standard cells without taps and macros.
      - 0
      - 1,858.5
      - :doc:`021-top-repeatable`
+   * - release-1
+     - all, both revisions
+     - make release from an empty folder: start 1 out of memory, start 2 stopped at its first sign-off run (--record with --release) and carried on by the same targets; kpn_gen 29, kpn_app 29, kpn_app_b 30, kpn_top 30 PASS with the release bars; the top's respin of revision B unfinished when recorded
+     - gen +13.5, app +4.6, top +52.3
+     - 0
+     - gen +7.4, app +6.9, top +5.2 (+3.4 at SS)
+     - 0
+     - 0
+     - 5,788.5 / 3,764.6 / 1,858.5
+     - :doc:`022-release-run`
 
 Testbench and mutants
 ---------------------

@@ -10,66 +10,73 @@ in all.
 
 ![kpn_top routed](doc/images/kpn_top_labelled.png)
 
-The routed top of runs/019, drawn by `make image-top-labelled`
+The routed top of runs/022, drawn by `make image-top-labelled`
 (`flow/pnr/labelled_image.py`). The four tiles take the corners, each with
 its reserved M7 band, the four banks stand in the channels beside the
 application, and the top's own logic fills the gaps between them.
 
 ## Status
 
-Both revisions are built and signed off, but not yet by one run. Every
-level of revision A passes its full sign-off run in both modes, and
-`signoff/pending` is empty. kpn_gen and kpn_app are those of the clean
-build of runs/016, and kpn_top was rebuilt on them by the scripts of commit
-`7644d4c` (runs/019). Revision B, the metal-only respin with the rounding in
-`kpn_app` and the sticky kernel-wait bit in `kpn_top`, passes at both
-changed levels on those bases (kpn_app_b 29 checks, kpn_top_b 30), signed
-off by hand in a clone of commit `97aba99` (runs/019). The project's checks
-pass on both revisions, and each bad case fails as it must.
+Every level of revision A and the application of revision B pass sign-off
+with the release bars, under which an open item fails, on one build made
+from the RTL in an empty build folder by the scripts of commit `fd2641e`
+(runs/022). The project's checks pass on revision A and on the parts of
+revision B that were run, and each bad case fails as it must.
+`signoff/pending` is empty. In that build the top's respin was still
+routing when runs/022 was written, so the top's sign-off of revision B, its
+checks and the hand-off views of revision B are not yet from it. On the
+same base, byte for byte, the top of revision B passed sign-off by hand
+(30 checks, runs/019).
 
-`make signoff` now builds and signs off both revisions from the RTL:
-revision A, then revision B from revision A's routed databases, with the
-project's checks on both. `make release` runs it with the release bars and
-the figures recorded, then builds the hand-off views. With the release
-bars, kpn_app and kpn_top pass on the builds above (29 and 30 checks). Two
-builds of each partition agree byte for byte (runs/018), and the top's tree
-stage now mirrors in a session of its own too: two builds of the top by
-the present scripts agree at every stage, and reproduce the final
-database, netlist, parasitics and layout of runs/019 (runs/021).
+- Revision A is the frozen base. Its partitions repeat those of runs/016
+  and its top that of runs/019, byte for byte.
+- Revision B is the metal-only respin with the rounding in `kpn_app` and
+  the sticky kernel-wait bit in `kpn_top`, built from revision A's routed
+  databases by `flow/respin` and signed off with a `[frozen]` table. The
+  rounding takes 21 spare gates and the kernel-wait bit 4 and a spare flop,
+  no base cell moves, and the XOR below M1 is empty at both levels. The
+  application's respin of runs/022 equals that of runs/019 byte for byte.
+  `kpn_gen` does not change, so its revision B is its base.
 
-The release run, one `make release` on a clean clone from an empty build
-folder, has not been recorded, so release 1.0 is not declared.
+That build is not yet the build of record, and release 1.0 is not yet
+declared, because its `make release` did not run uninterrupted. Its first
+start ran out of memory beside other work, and its second stopped at the
+first sign-off run, since a release run may not record its figures
+(`--record`). The rest of that second start was run by the same make
+targets in the same folder (runs/022). [doc/release.rst](doc/release.rst)
+is the release note of the candidate.
 
 | Level | Revision A | Revision B |
 |---|---|---|
-| `kpn_gen` | PASS 28, setup +13.5 ps, hold +7.4 ps (runs/016) | the base of revision A |
-| `kpn_app` | PASS 28, setup +4.6 ps, hold +6.9 ps (runs/016) | PASS 29, setup +4.6 ps, hold +6.9 ps, 21 spare gates (runs/019) |
-| `kpn_top` | PASS 29, setup +52.3 ps, hold +5.2 ps (runs/019) | PASS 30, setup +48.1 ps, hold +5.2 ps, 4 spare gates and a spare flop (runs/019) |
+| `kpn_gen` | PASS 29, setup +13.5 ps, hold +7.4 ps | the base of revision A |
+| `kpn_app` | PASS 29, setup +4.6 ps, hold +6.9 ps | PASS 30, setup +4.6 ps, hold +6.9 ps |
+| `kpn_top` | PASS 30, setup +52.3 ps, hold +5.2 ps | not finished in this build; on the same base by hand, PASS 30, setup +48.1 ps, hold +5.2 ps (runs/019) |
+
 ### Targets
 
 Setup is read at SS (0.63 V, 100 C) and hold at FF, in function mode, with
 5% OCV and the specified uncertainty. TNS is 0 at every corner of every
-level in both modes. Figures name their run.
+level in both modes. Figures are those of runs/022.
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | setup at SS: kpn_gen +13.5 ps, kpn_app +4.6 ps, kpn_top +52.3 ps; at FF +159.7, +48.2, +176.4 ps; flat +13.6 ps | kpn_app +4.6 ps, kpn_top +48.1 ps; at FF +48.2, +171.7 ps; flat +13.6 ps | runs/016, runs/019 |
-| Hold at FF | >= 0 | kpn_gen +7.4 ps, kpn_app +6.9 ps, kpn_top +5.2 ps; at SS +16.4, +18.6, +3.4 ps; flat +5.2 ps | kpn_app +6.9 ps, kpn_top +5.2 ps; at SS +18.6, +3.4 ps; flat +5.2 ps | runs/016, runs/019 |
+| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | setup at SS: kpn_gen +13.5 ps, kpn_app +4.6 ps, kpn_top +52.3 ps; at FF +159.7, +48.2, +176.4 ps; flat +13.6 ps | kpn_app +4.6 ps; at FF +48.2 ps; kpn_top +48.1 ps, at FF +171.7 ps, flat +13.6 ps (runs/019) | runs/022 |
+| Hold at FF | >= 0 | kpn_gen +7.4 ps, kpn_app +6.9 ps, kpn_top +5.2 ps; at SS +16.4, +18.6, +3.4 ps; flat +5.2 ps | kpn_app +6.9 ps, at SS +18.6 ps; kpn_top +5.2 ps, at SS +3.4 ps, flat +5.2 ps (runs/019) | runs/022 |
 | Throughput | 1 pixel per clock within a row (goal 1000 a kilo-clock or more at 25 multipliers) | 1000 pixels a kilo-clock | 1000 | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | 9 | bench |
-| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | tile 41,612, application 25,356, top 12,591 (2,123 hold buffers); about 204,000 in all (see the specification, Planned size) | same counts; spares take the changes | runs/016, runs/019 |
-| Outlines | frozen: die at most 15,200 um2 (tile), 13,250 (application), 104,200 (top) | 155.95 x 97.20 um (15,158 um2), 64.37 x 205.20 um (13,209 um2), 469.15 x 221.40 um (103,870 um2) | same | runs/016 |
-| Partition utilization | 52% +/- 2 routed | kpn_app 52.49%, kpn_gen 50.57% | same | runs/016 |
+| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | tile 41,612, application 25,356, top 12,591 (2,123 hold buffers); about 204,000 in all (see the specification, Planned size) | same counts; spares take the changes | runs/022 |
+| Outlines | frozen: die at most 15,200 um2 (tile), 13,250 (application), 104,200 (top) | 155.95 x 97.20 um (15,158 um2), 64.37 x 205.20 um (13,209 um2), 469.15 x 221.40 um (103,870 um2) | same | runs/022 |
+| Partition utilization | 52% +/- 2 routed | kpn_app 52.49%, kpn_gen 50.57% | same | runs/022 |
 | Top aspect, channels | about 2:1, channels at most 12 um | 2.12, 10.82 um | same | runs/007, runs/016 |
 | M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | same | `make check-place-top`, runs/016 |
-| SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5%, kpn_top 8.4% | base cells unchanged | `make check-slvt`, runs/019 |
-| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | VDD / VSS: kpn_gen 0.74% / 0.85%, kpn_app 0.51% / 0.38%, kpn_top 1.85% / 1.70% | kpn_app 0.51% / 0.38%, kpn_top 1.85% / 1.70% | runs/016, runs/019 |
-| Power at TT on the workload | | kpn_gen 26.6 mW, kpn_app 33.6 mW, whole block 185.3 mW | kpn_app 33.6 mW, whole block 185.3 mW | runs/016, runs/019 |
-| Slot path | one clock | flat: +115.7 ps setup at SS, +78.8 ps hold at FF | same | runs/019 |
+| SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5%, kpn_top 8.4% | base cells unchanged | `make check-slvt`, runs/022 |
+| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | VDD / VSS: kpn_gen 0.74% / 0.85%, kpn_app 0.51% / 0.38%, kpn_top 1.85% / 1.70% | kpn_app 0.51% / 0.38%; kpn_top 1.85% / 1.70% (runs/019) | runs/022 |
+| Power at TT on the workload | | kpn_gen 26.6 mW, kpn_app 33.6 mW, whole block 185.3 mW | kpn_app 33.6 mW; whole block 185.3 mW (runs/019) | runs/022 |
+| Slot path | one clock | flat: +115.7 ps setup at SS, +78.8 ps hold at FF | same | `make check-flat`, runs/022 |
 | Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | 100% | `make test`, sign-off |
-| Spare cells | 2% of cell area, within 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um; kpn_top 3.85%, 24.2 um | kpn_app 2.28%, 12.8 um; kpn_top 3.85%, 24.2 um, after the respin | `make check-spares`, `checks-b` |
-| Respin | spare cells only, at most 30 gates a change, M1 and above | | rounding 21 gates, kernel-wait bit 4 gates and one spare flop, no base cell moved, XOR below M1 empty at both levels | runs/019 |
-| Sign-off | SIGNOFF PASS at every level | kpn_gen, kpn_app (runs/016), kpn_top (runs/019) PASS | kpn_app_b, kpn_top_b PASS | runs/016, runs/019 |
+| Spare cells | 2% of cell area, within 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um; kpn_top 3.85%, 24.2 um | after the respin: kpn_app 2.28%, 12.8 um; kpn_top 3.85%, 24.2 um (the respin of runs/019) | `make check-spares`, `checks-b`, runs/022 |
+| Respin | spare cells only, at most 30 gates a change, M1 and above | | rounding 21 gates (runs/022), kernel-wait bit 4 gates and one spare flop (runs/019), no base cell moved, XOR below M1 empty at both levels | runs/022, runs/019 |
+| Sign-off | SIGNOFF PASS at every level | kpn_gen 29, kpn_app 29, kpn_top 30 checks, release bars | kpn_app_b 30, release bars (runs/022); kpn_top_b 30 (runs/019, by hand) | runs/022, runs/019 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
 the period at synthesis, and gives up one pixel per clock (runs/001).
@@ -86,19 +93,28 @@ routed databases from M1 up.
 
 ## Open items
 
-- The release run: one `make release` (`make signoff` of both revisions
-  with the release bars, then `make handoff`) on a clean clone from an
-  empty build folder, recorded in runs/ with its time and every verdict,
-  and `runs/signoff.csv` renewed from it. Until then the figures come from
-  runs/016 and runs/019, and `make handoff` has been run only on the build
-  of runs/016.
+- In the build of runs/022, the top's respin, its sign-off of revision B
+  with the release bars, revision B's checks of the top (scan shift, flat
+  timing, spares, XOR) and the hand-off views of revision B had not run
+  when it was recorded. They stand from runs/019 (by hand, on the same
+  base), and `make handoff` ran in full only on the build of runs/016.
+- The build of record: one uninterrupted `make -j4 release` (`make signoff`
+  of both revisions with the release bars, then `make handoff`) on a clean
+  clone from an empty build folder, recorded in runs/, after which release
+  1.0 is declared. It takes about five and a half hours and needs the
+  machine to itself, since the tile's hold stage peaks at 17 GB.
+- `runs/signoff.csv` was not renewed from runs/022, because a release run
+  may not record its figures. Every figure of runs/022 lies within 2% of
+  its row, so the record check passed at every level. The row of
+  `kpn_app` still holds an older setup slack (+5.4 ps, +4.6 ps measured).
 - The hold buffers that the tree stage placed and that routing made
   unnecessary are not taken out (about 1,100 of the top's 2,123, runs/019),
   and the banks' clock leads at FF are not fitted to their inputs.
 - The views' setup checks at the partitions' inputs carry no derate, and the
   global stage leaves 27 partition inputs above the 100 ps of slew that the
   views assume (runs/017, runs/019). Flat timing judges those paths, and
-  the top's sign-off agrees with it within 2.3 ps on the worst of them.
+  the top's sign-off agrees with it within 2.3 ps on the worst of them
+  (`make check-views`, runs/022).
 - The router's restart session (`flow/route/top_droute.tcl`) has not run,
   because no build since it was written met DRT-1231.
 - Two surviving mutants change the ports only where the specification
