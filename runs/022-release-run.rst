@@ -58,7 +58,7 @@ below. Every stage whose content key was unchanged was kept.
      - 22:28 to 22:44
    * - 3 and 4
      - ``respin-top``, ``signoff-top``, ``signoff-top-b``, the top's checks of both revisions, their bad cases, ``handoff``, ``image-top-labelled``
-     - from 23:07, unfinished when this record was written (00:20)
+     - from 23:07, unfinished when this record was written (00:16)
 
 The tile took 2,297 s to route and the top 1,560 s, with hold stages of
 1,801 s and 1,572 s.
