@@ -39,7 +39,9 @@ handoff_env = LEVEL=$(2) BUILD_DIR=$(HANDOFF_RUNS)/$(1)/$(2) NUM_THREADS=$(HANDO
 handoff_block_libs = $(foreach block,$(PNR_BLOCKS_$(2)),$(foreach corner,$(3),$(HANDOFF)/$(1)/$(block)/$(block)_$(corner).lib))
 
 # Liberty that the constraints check reads: the kit at the slow corner and the level's blocks
-handoff_check_libs = $(SS_LIBS) $(call macro_libs,$(2)) $(call handoff_block_libs,$(1),$(2),ss)
+# The top's constraints derate its blocks' views by library, so the views of
+# every corner are read.
+handoff_check_libs = $(SS_LIBS) $(call macro_libs,$(2)) $(call handoff_block_libs,$(1),$(2),$(HANDOFF_CORNERS))
 
 # $(call handoff_level_rules,REVISION,LEVEL,SOURCE): views of a level built in a revision
 define handoff_level_rules
