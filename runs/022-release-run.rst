@@ -233,6 +233,25 @@ Not run
 
 The figures were not recorded in ``runs/signoff.csv``, since a release
 run may not write them. The top's respin and everything after it in
-revision B are listed above. ``handoff-A`` was still writing the top's
-constraints when this record was written. ``make check-repeat-bad`` was not part of the run
+revision B are listed above.
+
+Hand-off of revision A
+----------------------
+
+``handoff-A`` failed on the top's constraints. The top's SDC derates the
+partitions' views of each corner by library, and the check read the views
+of the slow corner only::
+
+  Warning 353: kpn_top.func.sdc line 851, library 'kpn_gen_tt' not found.
+  sdc: FAIL reading build/handoff/A/kpn_top/kpn_top.func.sdc on build/handoff/A/kpn_top/kpn_top.v:
+
+Commit c6cfc65 makes the check read the views of every corner, and
+``make handoff-A`` in the same folder then wrote both files and the
+manifest::
+
+  sdc: PASS build/handoff/A/kpn_top/kpn_top.func.sdc, read back on build/handoff/A/kpn_top/kpn_top.v with no warning
+  manifest: 30 files, build/handoff/A/manifest.txt
+
+``check-handoff-sdc-bad``, on the application's constraints, failed as it
+must before and after the change. ``make check-repeat-bad`` was not part of the run
 (it ran by hand, runs/021).

@@ -97,7 +97,9 @@ routed databases from M1 up.
   with the release bars, revision B's checks of the top (scan shift, flat
   timing, spares, XOR) and the hand-off views of revision B had not run
   when it was recorded. They stand from runs/019 (by hand, on the same
-  base), and `make handoff` ran in full only on the build of runs/016.
+  base). `make handoff-A` built the 30 views of revision A from runs/022,
+  after the constraints check was made to read the partitions' views of
+  every corner.
 - The build of record: one uninterrupted `make -j4 release` (`make signoff`
   of both revisions with the release bars, then `make handoff`) on a clean
   clone from an empty build folder, recorded in runs/, after which release
