@@ -15,9 +15,9 @@ ASAP7 at 1.188 GHz:
 Both revisions were built from the RTL in an empty build folder and signed
 off by the targets of ``make release`` (runs/022). Every level of revision
 A and the application of revision B passed ``signoff run`` with the
-release bars, and the project's own checks passed on them. The top of
-revision B had not finished its respin in that build when it was recorded.
-On the same base it passed sign-off by hand (runs/019). That ``make release`` did not run uninterrupted,
+release bars, and the project's own checks passed on them. The top's sign-off
+of revision B had not ended when the build was recorded. Its databases
+equal those on which it passed by hand (runs/019). That ``make release`` did not run uninterrupted,
 so the release is declared only once one uninterrupted run of it on a clean
 clone of the release commit passes.
 
@@ -93,7 +93,7 @@ corner. Drop is static, on VDD and VSS.
      - 1.85% / 1.70%
      - 185.3 mW, whole block
    * - ``kpn_top``, B
-     - PASS, 30 checks (runs/019, by hand)
+     - PASS, 30 checks (runs/019, by hand, same databases)
      - +48.1 / +171.7
      - +3.4 / +5.2
      - 1.85% / 1.70%

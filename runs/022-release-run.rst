@@ -10,10 +10,10 @@ and revision B's views 2, revision B's sign-off runs 4). Neither start ran
 uninterrupted to its end, so this is not yet the build of record. The
 second start's databases were carried on by the same make targets. Every
 level of revision A and the application of revision B pass sign-off with
-the release bars on them. The top's respin of revision B was still in
-detailed routing when this record was written, so the top's sign-off of
+the release bars on them, and the project's checks pass on both revisions.
+The top's sign-off of
 revision B, revision B's checks of the top and the hand-off views of
-revision B are missing from this build.
+revision B was not finished when this record was written.
 
 Starts
 ------
@@ -58,7 +58,7 @@ below. Every stage whose content key was unchanged was kept.
      - 22:28 to 22:44
    * - 3 and 4
      - ``respin-top``, ``signoff-top``, ``signoff-top-b``, the top's checks of both revisions, their bad cases, ``handoff``, ``image-top-labelled``
-     - from 23:07, unfinished when this record was written (00:16)
+     - from 23:07; the top's respin ended at 00:42, and ``signoff-top-b`` had not ended when this record was written (00:55)
 
 The tile took 2,297 s to route and the top 1,560 s, with hold stages of
 1,801 s and 1,572 s.
@@ -103,7 +103,7 @@ Verdicts
      - ``SIGNOFF PASS kpn_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
    * - ``kpn_top_b``
      - B
-     - not run, see below
+     - not ended when recorded; its inputs equal those of runs/019, where it passed 30 checks
 
 Every run checked ``record`` against ``runs/signoff.csv`` and passed it.
 
@@ -139,7 +139,7 @@ the final stage's report.
      - 25,356
      - 25,356
      - 12,591
-     - not run
+     - 12,591
    * - Hold buffers
      - 2,008
      - 3,301
@@ -151,31 +151,31 @@ the final stage's report.
      - +4.6 / +48.2
      - +4.6 / +48.2
      - +52.3 / +176.4
-     - not run
+     - +48.1 / +171.7 (runs/019)
    * - Hold SS / FF (ps)
      - +16.4 / +7.4
      - +18.6 / +6.9
      - +18.6 / +6.9
      - +3.4 / +5.2
-     - not run
+     - +3.4 / +5.2 (runs/019)
    * - Drop VDD / VSS
      - 0.74% / 0.85%
      - 0.51% / 0.38%
      - 0.51% / 0.38%
      - 1.85% / 1.70%
-     - not run
+     - 1.85% / 1.70% (runs/019)
    * - Power at TT
      - 26.6 mW
      - 33.6 mW
      - 33.6 mW
      - 185.3 mW
-     - not run
+     - 185.3 mW (runs/019)
    * - Spare gates used
      -
      -
      - 21
      -
-     - 4 and a spare flop (runs/019)
+     - 4 and a spare flop
 
 Checks and bad cases
 --------------------
@@ -213,11 +213,28 @@ Revision B::
   PASS  rounding, every run of the bench (12)
   PASS  sticky, every run of the bench (12)
 
-The top's respin ran at 2 threads, the count that ``make`` gives it, and its
-first pass of detailed routing took about 37 minutes (132 violations left).
-The same respin by hand at 4 threads (runs/019) took 2,061 s in all. Its
-sign-off (``kpn_top_b``), ``check-scan-b``, ``check-flat-b``,
-``check-spares-b``, ``check-respin-xor-top`` and ``handoff-B`` wait for it.
+  respin: 4 spare gates and 1 spare flops in use
+  router_markers_on_change 0
+  moved_instances 0
+  xor: kpn_top: 18 layers below M1, 0 failing
+  scan: PASS kpn_app, scan: PASS kpn_top        (check-scan-b)
+  flat: PASS ss func, ff func, ss shift, ff shift  (check-flat-b)
+  flat: ss func setup worst 13.6 ps, ff func hold worst 5.2 ps
+  spares: PASS kpn_app_b, spares: PASS kpn_top_b  (check-spares-b)
+
+The top's respin ran at 2 threads, the count that ``make`` gives it, and
+took 4,298 s, where the same respin by hand at 4 threads (runs/019) took
+2,061 s of routing. Its databases, netlist, parasitics and layout equal
+those of runs/019 byte for byte (``make check-repeat``, SPEF and GDS dates
+aside), as do the application's. The top's sign-off of revision B
+(``signoff-top-b``, started at 00:43) had not ended when this record was
+written. Its inputs are those of the run of runs/019, which passed
+(``SIGNOFF PASS kpn_top_b: 30 passed``, without the release bars).
+
+``handoff-B`` failed on the top's constraints as ``handoff-A`` did (see
+below) and was run again after the fix::
+
+  manifest: 41 files, build/handoff/B/manifest.txt
 
 Each bad case failed as it must: the four-state reset without the luma
 stage's position reset, the broken scan chains, the SLVT-heavy netlist, the
@@ -232,8 +249,8 @@ Not run
 -------
 
 The figures were not recorded in ``runs/signoff.csv``, since a release
-run may not write them. The top's respin and everything after it in
-revision B are listed above.
+run may not write them. The top's sign-off of revision B had not ended
+when this record was written.
 
 Hand-off of revision A
 ----------------------
