@@ -33,7 +33,7 @@ byte for byte, those on which it passed by hand (30 checks, runs/019).
   databases by `flow/respin` and signed off with a `[frozen]` table. The
   rounding takes 21 spare gates and the kernel-wait bit 4 and a spare flop,
   no base cell moves, and the XOR below M1 is empty at both levels. The
-  application's respin of runs/022 equals that of runs/019 byte for byte.
+  respins of both levels in runs/022 equal those of runs/019 byte for byte.
   `kpn_gen` does not change, so its revision B is its base.
 
 That build is not yet the build of record, and release 1.0 is not yet
