@@ -360,6 +360,16 @@ standard cells without taps and macros.
      - 0
      - 5,788.5 / 3,764.6 / 1,858.5
      - :doc:`022-release-run`
+   * - release-2
+     - all, both revisions
+     - make -j4 release on a clean clone of f9a5c1e from an empty folder, uninterrupted; kpn_gen 29, kpn_app 29, kpn_app_b 30, kpn_top 30 PASS with the release bars, every level equal to runs/022; runs/signoff.csv renewed by recording runs of their own
+     - gen +13.5, app +4.6, top +52.3
+     - 0
+     - gen +7.4, app +6.9, top +5.2 (+3.4 at SS)
+     - 0
+     - 0
+     - 5,788.5 / 3,764.6 / 1,858.5
+     - :doc:`023-release-of-record`
 
 Testbench and mutants
 ---------------------

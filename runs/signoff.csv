@@ -1,17 +1,17 @@
 name,figure,value
 kpn_app,bench_pixels_per_kclock,1000
-kpn_app,cell_area_um2,3759.37
+kpn_app,cell_area_um2,3764.61
 kpn_app,core_area_um2,12630.7
 kpn_app,die_area_um2,13208.3
 kpn_app,excepted_endpoints,0
 kpn_app,exceptions,2
-kpn_app,hold_slack_ns,0.006951
+kpn_app,hold_slack_ns,0.006865
 kpn_app,period_ns,0.8417
-kpn_app,power_mw,33.586
-kpn_app,setup_slack_ns,0.005429
+kpn_app,power_mw,33.5821
+kpn_app,setup_slack_ns,0.004557
 kpn_app,synth_cells,20245
 kpn_app,timed_endpoints,16528
-kpn_app,wire_length_um,122405
+kpn_app,wire_length_um,122506
 kpn_app_b,bench_pixels_per_kclock,1000
 kpn_app_b,cell_area_um2,3764.61
 kpn_app_b,core_area_um2,12630.7

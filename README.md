@@ -91,19 +91,18 @@ routed databases from M1 up.
 
 ## Open items
 
-- In the build of runs/022, the top's sign-off of revision B with the
-  release bars had not ended when it was recorded. It stands from
-  runs/019, by hand and without the release bars, on databases that equal
-  those of runs/022.
-- The build of record: one uninterrupted `make -j4 release` (`make signoff`
-  of both revisions with the release bars, then `make handoff`) on a clean
-  clone from an empty build folder, recorded in runs/, after which release
-  1.0 is declared. It takes about five and a half hours and needs the
-  machine to itself, since the tile's hold stage peaks at 17 GB.
-- `runs/signoff.csv` was not renewed from runs/022, because a release run
-  may not record its figures. Every figure of runs/022 lies within 2% of
-  its row, so the record check passed at every level. The row of
-  `kpn_app` still holds an older setup slack (+5.4 ps, +4.6 ps measured).
+- The build of record (runs/023): one uninterrupted `make -j4 release` on
+  a clean clone of commit `f9a5c1e` from an empty build folder, started at
+  01:41 UTC. At the time of writing, every level of revision A and the
+  application of revision B had passed sign-off with the release bars, and
+  revision A's checks had passed, with every partition and the top equal
+  to runs/022 byte for byte. The top's sign-off of revision B, revision B's
+  checks and the hand-off views were still running. Release 1.0 is
+  declared once that run ends with every verdict passing.
+- `runs/signoff.csv` was renewed from the build of runs/023 by recording
+  runs of their own at `kpn_gen`, `kpn_app`, `kpn_app_b` and `kpn_top`
+  (only `kpn_app`'s row changed); the row of `kpn_top_b` still comes from
+  runs/019.
 - The hold buffers that the tree stage placed and that routing made
   unnecessary are not taken out (about 1,100 of the top's 2,123, runs/019),
   and the banks' clock leads at FF are not fitted to their inputs.
