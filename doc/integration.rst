@@ -24,7 +24,7 @@ memories are not reset, so they keep their contents across ``rst_n``.
 The clock tree of ``kpn_top`` is balanced to the registers inside its
 partitions. Its Liberty views give the insertion delay of ``clk`` and
 ``pclk`` at each corner as clock-tree-path arcs of the clock pins, so your
-tree can be balanced against them. In runs/022 the mean insertion of
+tree can be balanced against them. In runs/023 the mean insertion of
 ``clk`` was 511.4 ps at SS, with a skew of 79.6 ps and a port skew of
 18.6 ps.
 
@@ -59,7 +59,7 @@ their windows.
 Physical integration
 --------------------
 
-The die is 469.15 x 221.40 um (runs/022). The streams enter on the west
+The die is 469.15 x 221.40 um (runs/023). The streams enter on the west
 edge, the filtered luma leaves on the east edge, and clocks, resets, APB
 and scan are on the north edge. The block routes on M1 to M7 and leaves M8
 and above free.
@@ -68,7 +68,7 @@ A third of the die width is reserved on M7 for the NPU buses that pass
 overhead. Four bands lie over the middle of the generator tiles, 5 um
 inside their north and south edges, and hold neither signal nor power of
 the block.
-Together they cover 33.4% of the die width (runs/022). The hand-off LEF of
+Together they cover 33.4% of the die width (runs/023). The hand-off LEF of
 ``kpn_top`` leaves them open, so your router may use M7 inside them and
 every layer above the block.
 
@@ -106,7 +106,7 @@ The static drop inside the block is specified as 2.0% of the supply in the
 top and 1.0% in each partition, which leaves the rest of the 3% rail budget
 to the NPU.
 
-.. list-table:: Power at TT on the workload and static drop (runs/022)
+.. list-table:: Power at TT on the workload and static drop (runs/023)
    :header-rows: 1
 
    * - Level

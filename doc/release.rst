@@ -1,9 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of Kellyite-KPN is the design and flow of commit ``fd2641e``,
-as a candidate. It contains two revisions of the hard macro ``kpn_top`` for
-ASAP7 at 1.188 GHz:
+Release 1.0 of Kellyite-KPN is commit ``f9a5c1e``. It contains two
+revisions of the hard macro ``kpn_top`` for ASAP7 at 1.188 GHz:
 
 - Revision A, the base, built from the RTL frozen at commit ``75f6467``.
 - Revision B, a metal-only respin of revision A. The application adds half
@@ -12,14 +11,12 @@ ASAP7 at 1.188 GHz:
   on a kernel slot and cleared at frame start. The tile ``kpn_gen`` is the
   same in both revisions.
 
-Both revisions were built from the RTL in an empty build folder and signed
-off by the targets of ``make release`` (runs/022). Every level of revision
-A and the application of revision B passed ``signoff run`` with the
-release bars, and the project's own checks passed on them. The top's sign-off
-of revision B had not ended when the build was recorded. Its databases
-equal those on which it passed by hand (runs/019). That ``make release`` did not run uninterrupted,
-so the release is declared only once one uninterrupted run of it on a clean
-clone of the release commit passes.
+Both revisions were built from the RTL in an empty build folder by one
+uninterrupted ``make -j4 release`` on a clean clone of that commit, which
+signed off every level of both revisions with the release bars, ran the
+project's checks on both and their bad cases, and built the hand-off views
+(runs/023, the build of record). The commits after it change only the
+run records, the README and this note.
 
 Contents
 --------
@@ -55,9 +52,8 @@ with the kernel-wait bit alone).
 Results
 -------
 
-Setup at SS and hold at FF in function mode, from the sign-off runs of
-runs/022, and for the top of revision B from runs/019. TNS is 0 at every
-corner. Drop is static, on VDD and VSS.
+Setup at SS and FF and hold at SS and FF in function mode, from the
+sign-off runs of runs/023. TNS is 0 at every corner. Drop is static, on VDD and VSS.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +89,7 @@ corner. Drop is static, on VDD and VSS.
      - 1.85% / 1.70%
      - 185.3 mW, whole block
    * - ``kpn_top``, B
-     - PASS, 30 checks (runs/019, by hand, same databases)
+     - PASS, 31 checks
      - +48.1 / +171.7
      - +3.4 / +5.2
      - 1.85% / 1.70%
@@ -129,5 +125,3 @@ Known limitations
   not override the parameter.
 - No sign-off configuration exists for a stepping with the kernel-wait bit
   alone (see :doc:`integration`, Stepping with the kernel-wait bit alone).
-- ``runs/signoff.csv`` holds the figures of earlier runs, within 2% of
-  those of runs/022, because a release run may not record its own.

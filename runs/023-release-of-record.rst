@@ -12,11 +12,17 @@ and revision B's views 2, revision B's sign-off runs 4)::
   env -i PATH=/usr/local/bin:/usr/bin:/bin:/opt/eda/bin HOME=$R/home \
     FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk make -j4 release
 
-At the time of writing, steps 1 to 3 had ended and step 4 and the hand-off
-were running. Every level of revision A and the application of revision B
-passed sign-off with the release bars, the respins of both levels were
-built, and revision A's checks and their bad cases passed. The top's
-sign-off of revision B and revision B's checks had not ended.
+It started at 01:41:30 UTC and ended at 08:02:59 UTC with status 0, after
+22,889 s (6 h 21 min)::
+
+  start 2026-12-27T01:41:30Z commit f9a5c1e423ac9c8653cacaaf8c3a196de055069e
+  end 2026-12-27T08:02:59Z rc=0 elapsed 22889 s
+
+Every level of both revisions passed sign-off with the release bars, the
+project's checks passed on both revisions, every bad case failed as it
+must, and ``make handoff`` built the views of both revisions (30 files for
+revision A, 41 for revision B). This is the build of record of both
+revisions, and commit f9a5c1e is release 1.0 (doc/release.rst).
 
 Time
 ----
@@ -39,15 +45,21 @@ Time
      - 05:38 to 07:00
    * - 4
      - ``signoff-top-b``, revision B's checks, the bad cases
-     - from 07:00, running when recorded
+     - 07:00 to 07:58 (the top's sign-off of revision B 07:09 to 07:58)
    * - release
      - ``handoff``, ``image-top-labelled``
-     - not yet started when recorded
+     - 07:58 to 08:03
 
 In step 3 the four job slots went first to revision A's timing checks
 (flat timing, the clock checks and the two view comparisons), so the top's
 sign-off and its respin started at 05:45 and 05:47, about eight minutes
-after the step began.
+after the step began. In step 4 revision B's checks and the bad cases
+took the slots first in the same way, and the top's sign-off of revision B
+started at 07:09, nine minutes after the step began. The release took
+those 17 minutes longer than it would have with the sign-off runs first.
+
+Beside steps 2 to 4 ran the recording runs below, one at a time in a
+second clone, at 3 or 4 cores.
 
 .. list-table:: Stage run times (s), from the stages' own reports
    :header-rows: 1
@@ -94,6 +106,7 @@ Each level agrees with the build of runs/022, stage by stage
   kpn_app:             repeat: PASS 19 outputs agree
   respin of kpn_app:   repeat: PASS 5 outputs agree
   kpn_top:             repeat: PASS 20 outputs agree
+  respin of kpn_top:   repeat: PASS 5 outputs agree
 
 SPEF differs only in its ``*DATE`` line and GDS only in its dates.
 
@@ -120,10 +133,12 @@ Verdicts
      - ``SIGNOFF PASS kpn_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
    * - ``kpn_top_b``
      - B
-     - running when recorded
+     - ``SIGNOFF PASS kpn_top_b: 31 passed; not applicable: antenna, rebuilt, faults``
 
 Each run also compared its figures with ``runs/signoff.csv`` (``record``)
-and passed.
+and passed. The top of revision B counts 31 checks where runs/019 counted
+30, because runs/019's run wrote the record (``--record``) and did not
+compare it.
 
 Figures
 -------
@@ -139,55 +154,68 @@ the final stage's report.
      - kpn_app
      - kpn_app_b
      - kpn_top
+     - kpn_top_b
    * - Die (um)
      - 155.95 x 97.20
      - 64.37 x 205.20
      - 64.37 x 205.20
+     - 469.15 x 221.40
      - 469.15 x 221.40
    * - Utilization
      - 50.57%
      - 52.49%
      - 52.49%
      - 84.96%
+     - 84.96%
    * - Placed cells
      - 41,612
      - 25,356
      - 25,356
+     - 12,591
      - 12,591
    * - Hold buffers
      - 2,008
      - 3,301
      - 3,301
      - 2,123
+     - 2,123
    * - Setup SS / FF (ps)
      - +13.5 / +159.7
      - +4.6 / +48.2
      - +4.6 / +48.2
      - +52.3 / +176.4
+     - +48.1 / +171.7
    * - Hold SS / FF (ps)
      - +16.4 / +7.4
      - +18.6 / +6.9
      - +18.6 / +6.9
+     - +3.4 / +5.2
      - +3.4 / +5.2
    * - Drop VDD / VSS
      - 0.74% / 0.85%
      - 0.51% / 0.38%
      - 0.51% / 0.38%
      - 1.85% / 1.70%
+     - 1.85% / 1.70%
    * - Power at TT
      - 26.6 mW
      - 33.6 mW
      - 33.6 mW
+     - 185.3 mW
      - 185.3 mW
    * - Spare gates used
      -
      -
      - 21
      -
+     - 4 and a spare flop
 
-The top's respin of revision B took 4 spare gates and one spare flop,
-moved no base cell and left no router marker on the change
-(``gates_used 4``, ``moved_instances 0``, ``router_markers_on_change 0``).
+Both respins moved no base cell and left no router marker on the change
+(application: ``gates_used 21``, top: ``gates_used 4``,
+``spare_flops_used 1``; both ``moved_instances 0``,
+``router_markers_on_change 0``). The shift mode's slacks are +361.9 ps of
+setup at SS and +3.4 ps of hold at SS at the top (+362.5 ps and +3.4 ps in
+revision B).
 
 Checks and bad cases
 --------------------
@@ -214,8 +242,46 @@ Revision A (step 3)::
   views: ss max 10 paths, largest difference views - flat 0.3 ps
   views: ff min 10 paths, largest difference views - flat -2.3 ps
 
-Revision B's checks and the bad cases run in step 4, which had not ended
-when this was written.
+Revision B (step 4)::
+
+  xprop: PASS netlist, no control output unknown after reset
+  scan: PASS kpn_app, scan: PASS kpn_top
+  flat: PASS ss func, ff func, ss shift, ff shift
+  flat: ss func setup worst 13.6 ps, ff func hold worst 5.2 ps
+  flat: ss func slot setup 115.7 ps, ff func slot hold 78.8 ps
+  spares: PASS kpn_app_b area: 83.8 um2 of spares, 2.28% of 3679.2 um2 of logic, limit 2.0%
+  spares: PASS kpn_top_b area: 68.8 um2 of spares, 3.85% of 1787.4 um2 of logic, limit 2.0%
+  xor: kpn_app: 18 layers below M1, 0 failing; xor: PASS
+  xor: kpn_top: 18 layers below M1, 0 failing; xor: PASS
+  rounding: 14336 vectors, 0 wrong
+  rounding and sticky benches, each change alone: 12 runs each, 0 failing
+
+Each bad case failed as it must (``failed as it must`` or
+``stopped as it must`` in the log): the four-state reset without the luma
+stage's position reset, the broken scan chains, the SLVT-heavy netlist, the
+sparse spare grid, the wrong floorplan settings, the unjoined SPEF and the
+SPEF with a net dropped, the 20 ps clock-slew limit, the views without
+their derates, the missing and the cut power grid for the feed points, the
+hand-off SDC that sources a file and reads a variable, revision B's bench
+on the frozen RTL and on the frozen top, the XOR with one base cell moved
+and with a missing layout, and the rounding check on the truncating base
+(1,023 of 14,336 vectors wrong).
+
+Hand-off and picture::
+
+  manifest: 30 files, build/handoff/A/manifest.txt
+  manifest: 41 files, build/handoff/B/manifest.txt
+  image: build/kpn_top/final_labelled.png (1000 x 471), 13 labels
+
+The labelled picture equals ``doc/images/kpn_top_labelled.png`` byte for
+byte.
+
+Not run
+-------
+
+``make check-repeat-bad`` is not part of ``make release`` (it ran by hand,
+runs/021). The repeatability comparisons above were run by hand with
+``checks/compare_builds.py`` against the build folder of runs/022.
 
 Record renewed
 --------------

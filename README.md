@@ -10,71 +10,63 @@ in all.
 
 ![kpn_top routed](doc/images/kpn_top_labelled.png)
 
-The routed top of runs/022, drawn by `make image-top-labelled`
+The routed top of runs/023, drawn by `make image-top-labelled`
 (`flow/pnr/labelled_image.py`). The four tiles take the corners, each with
 its reserved M7 band, the four banks stand in the channels beside the
 application, and the top's own logic fills the gaps between them.
 
 ## Status
 
-Every level of revision A and the application of revision B pass sign-off
-with the release bars, under which an open item fails, on one build made
-from the RTL in an empty build folder by the scripts of commit `fd2641e`
-(runs/022). The project's checks pass on both revisions, each bad case
-fails as it must, and `make handoff` built the hand-off views of both
-revisions from that build. `signoff/pending` is empty. The top's sign-off
-of revision B had not ended when runs/022 was written. Its inputs equal,
-byte for byte, those on which it passed by hand (30 checks, runs/019).
+Release 1.0 is commit `f9a5c1e` ([doc/release.rst](doc/release.rst)). One
+uninterrupted `make -j4 release` on a clean clone of that commit, from an
+empty build folder, built both revisions from the RTL and signed off every
+level of both with the release bars, under which an open item fails
+(runs/023, 6 h 21 min). That build is the build of record. The project's
+checks pass on both revisions, each bad case fails as it must, and `make
+handoff` built the hand-off views of both revisions. `signoff/pending` is
+empty, and `runs/signoff.csv` was renewed from that build.
 
 - Revision A is the frozen base. Its partitions repeat those of runs/016
-  and its top that of runs/019, byte for byte.
+  and runs/022, and its top those of runs/022 at every stage and of
+  runs/019 from the trunk stage on, byte for byte.
 - Revision B is the metal-only respin with the rounding in `kpn_app` and
   the sticky kernel-wait bit in `kpn_top`, built from revision A's routed
   databases by `flow/respin` and signed off with a `[frozen]` table. The
   rounding takes 21 spare gates and the kernel-wait bit 4 and a spare flop,
-  no base cell moves, and the XOR below M1 is empty at both levels. The
-  respins of both levels in runs/022 equal those of runs/019 byte for byte.
+  no base cell moves, and the XOR below M1 is empty at both levels.
   `kpn_gen` does not change, so its revision B is its base.
-
-That build is not yet the build of record, and release 1.0 is not yet
-declared, because its `make release` did not run uninterrupted. Its first
-start ran out of memory beside other work, and its second stopped at the
-first sign-off run, since a release run may not record its figures
-(`--record`). The rest of that second start was run by the same make
-targets in the same folder (runs/022). [doc/release.rst](doc/release.rst)
-is the release note of the candidate.
 
 | Level | Revision A | Revision B |
 |---|---|---|
 | `kpn_gen` | PASS 29, setup +13.5 ps, hold +7.4 ps | the base of revision A |
 | `kpn_app` | PASS 29, setup +4.6 ps, hold +6.9 ps | PASS 30, setup +4.6 ps, hold +6.9 ps |
-| `kpn_top` | PASS 30, setup +52.3 ps, hold +5.2 ps | PASS 30, setup +48.1 ps, hold +5.2 ps (runs/019, by hand, on the databases of runs/022) |
+| `kpn_top` | PASS 30, setup +52.3 ps, hold +5.2 ps | PASS 31, setup +48.1 ps, hold +5.2 ps |
 
 ### Targets
 
 Setup is read at SS (0.63 V, 100 C) and hold at FF, in function mode, with
 5% OCV and the specified uncertainty. TNS is 0 at every corner of every
-level in both modes. Figures are those of runs/022.
+level in both modes. Figures are those of runs/023, the build of record.
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | setup at SS: kpn_gen +13.5 ps, kpn_app +4.6 ps, kpn_top +52.3 ps; at FF +159.7, +48.2, +176.4 ps; flat +13.6 ps | kpn_app +4.6 ps; at FF +48.2 ps; kpn_top +48.1 ps, at FF +171.7 ps (runs/019); flat +13.6 ps | runs/022 |
-| Hold at FF | >= 0 | kpn_gen +7.4 ps, kpn_app +6.9 ps, kpn_top +5.2 ps; at SS +16.4, +18.6, +3.4 ps; flat +5.2 ps | kpn_app +6.9 ps, at SS +18.6 ps; kpn_top +5.2 ps, at SS +3.4 ps (runs/019); flat +5.2 ps | runs/022 |
+| Core clock at SS, 0.63 V, 100 C | 841.7 ps, WNS >= 0 | setup at SS: kpn_gen +13.5 ps, kpn_app +4.6 ps, kpn_top +52.3 ps; at FF +159.7, +48.2, +176.4 ps; flat +13.6 ps | kpn_app +4.6 ps; at FF +48.2 ps; kpn_top +48.1 ps, at FF +171.7 ps; flat +13.6 ps | runs/023 |
+| Hold at FF | >= 0 | kpn_gen +7.4 ps, kpn_app +6.9 ps, kpn_top +5.2 ps; at SS +16.4, +18.6, +3.4 ps; flat +5.2 ps | kpn_app +6.9 ps, at SS +18.6 ps; kpn_top +5.2 ps, at SS +3.4 ps; flat +5.2 ps | runs/023 |
 | Throughput | 1 pixel per clock within a row (goal 1000 a kilo-clock or more at 25 multipliers) | 1000 pixels a kilo-clock | 1000 | bench `workload` |
 | Latency | at most 10 clocks | 9 clocks on every pixel of every run | 9 | bench |
-| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | tile 41,612, application 25,356, top 12,591 (2,123 hold buffers); about 204,000 in all (see the specification, Planned size) | same counts; spares take the changes | runs/022 |
-| Outlines | frozen: die at most 15,200 um2 (tile), 13,250 (application), 104,200 (top) | 155.95 x 97.20 um (15,158 um2), 64.37 x 205.20 um (13,209 um2), 469.15 x 221.40 um (103,870 um2) | same | runs/022 |
-| Partition utilization | 52% +/- 2 routed | kpn_app 52.49%, kpn_gen 50.57% | same | runs/022 |
+| Cells | about 126,000 placed, tile 24,000, application 20,000, top 10,000 | tile 41,612, application 25,356, top 12,591 (2,123 hold buffers); about 204,000 in all (see the specification, Planned size) | same counts; spares take the changes | runs/023 |
+| Outlines | frozen: die at most 15,200 um2 (tile), 13,250 (application), 104,200 (top) | 155.95 x 97.20 um (15,158 um2), 64.37 x 205.20 um (13,209 um2), 469.15 x 221.40 um (103,870 um2) | same | runs/023 |
+| Partition utilization | 52% +/- 2 routed | kpn_app 52.49%, kpn_gen 50.57% | same | runs/023 |
 | Top aspect, channels | about 2:1, channels at most 12 um | 2.12, 10.82 um | same | runs/007, runs/016 |
 | M7 reservation | a third of the tracks | 33.4% of the die width, over tile interiors only | same | `make check-place-top`, runs/016 |
-| SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5%, kpn_top 8.4% | base cells unchanged | `make check-slvt`, runs/022 |
-| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | VDD / VSS: kpn_gen 0.74% / 0.85%, kpn_app 0.51% / 0.38%, kpn_top 1.85% / 1.70% | kpn_app 0.51% / 0.38%; kpn_top 1.85% / 1.70% (runs/019) | runs/022 |
-| Power at TT on the workload | | kpn_gen 26.6 mW, kpn_app 33.6 mW, whole block 185.3 mW | kpn_app 33.6 mW; whole block 185.3 mW (runs/019) | runs/022 |
-| Slot path | one clock | flat: +115.7 ps setup at SS, +78.8 ps hold at FF | same | `make check-flat`, runs/022 |
+| SLVT share | at most 28% a level | kpn_gen 13.0%, kpn_app 5.5%, kpn_top 8.4% | base cells unchanged | `make check-slvt`, runs/023 |
+| Static IR drop | 3% a rail (2.0% top, 1.0% partitions) | VDD / VSS: kpn_gen 0.74% / 0.85%, kpn_app 0.51% / 0.38%, kpn_top 1.85% / 1.70% | kpn_app 0.51% / 0.38%; kpn_top 1.85% / 1.70% | runs/023 |
+| Power at TT on the workload | | kpn_gen 26.6 mW, kpn_app 33.6 mW, whole block 185.3 mW | kpn_app 33.6 mW; whole block 185.3 mW | runs/023 |
+| Slot path | one clock | flat: +115.7 ps setup at SS, +78.8 ps hold at FF | same | `make check-flat`, runs/023 |
 | Coverage | 90% of lines and branches | 100% at every level, two exclusions with reasons | 100% | `make test`, sign-off |
-| Spare cells | 2% of cell area, within 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um; kpn_top 3.85%, 24.2 um | after the respin: kpn_app 2.28%, 12.8 um; kpn_top 3.85%, 24.2 um | `make check-spares`, `checks-b`, runs/022 |
-| Respin | spare cells only, at most 30 gates a change, M1 and above | | rounding 21 gates, kernel-wait bit 4 gates and one spare flop, no base cell moved, XOR below M1 empty at both levels | runs/022 |
-| Sign-off | SIGNOFF PASS at every level | kpn_gen 29, kpn_app 29, kpn_top 30 checks, release bars | kpn_app_b 30, release bars (runs/022); kpn_top_b 30 (runs/019, by hand, same databases) | runs/022, runs/019 |
+| Spare cells | 2% of cell area, within 30 um | kpn_gen 2.46%, 14.0 um; kpn_app 2.28%, 12.8 um; kpn_top 3.85%, 24.2 um | after the respin: kpn_app 2.28%, 12.8 um; kpn_top 3.85%, 24.2 um | `make check-spares`, `checks-b`, runs/023 |
+| Respin | spare cells only, at most 30 gates a change, M1 and above | | rounding 21 gates, kernel-wait bit 4 gates and one spare flop, no base cell moved, XOR below M1 empty at both levels | runs/023 |
+| Sign-off | SIGNOFF PASS at every level | kpn_gen 29, kpn_app 29, kpn_top 30 checks, release bars | kpn_app_b 30, kpn_top_b 31 checks, release bars | runs/023 |
 
 `MULTIPLIERS` is 25. At 20 the tile is still 31% over its estimate, misses
 the period at synthesis, and gives up one pixel per clock (runs/001).
@@ -91,18 +83,6 @@ routed databases from M1 up.
 
 ## Open items
 
-- The build of record (runs/023): one uninterrupted `make -j4 release` on
-  a clean clone of commit `f9a5c1e` from an empty build folder, started at
-  01:41 UTC. At the time of writing, every level of revision A and the
-  application of revision B had passed sign-off with the release bars, and
-  revision A's checks had passed, with every partition and the top equal
-  to runs/022 byte for byte. The top's sign-off of revision B, revision B's
-  checks and the hand-off views were still running. Release 1.0 is
-  declared once that run ends with every verdict passing.
-- `runs/signoff.csv` was renewed from the build of runs/023 by recording
-  runs of their own at `kpn_gen`, `kpn_app`, `kpn_app_b` and `kpn_top`
-  (only `kpn_app`'s row changed); the row of `kpn_top_b` still comes from
-  runs/019.
 - The hold buffers that the tree stage placed and that routing made
   unnecessary are not taken out (about 1,100 of the top's 2,123, runs/019),
   and the banks' clock leads at FF are not fitted to their inputs.
