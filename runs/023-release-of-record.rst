@@ -293,8 +293,10 @@ run may not record, and the release bars were not given to these runs)::
 
   signoff run signoff/LEVEL.toml --record -j 4 --out /var/cache/kpn-rel3/record/LEVEL
 
-Each partition's run passed with ``record`` not applicable (figures
-written, not compared), and so did the top's:
+at 4 cores for the partitions and 3 for the tops.
+
+Each run passed with ``record`` not applicable (figures written, not
+compared), one fewer check than the release run of its level:
 
 .. list-table::
    :header-rows: 1
@@ -317,5 +319,5 @@ written, not compared), and so did the top's:
      - ``SIGNOFF PASS kpn_top: 29 passed``
      - none
    * - ``kpn_top_b``
-     - running when recorded
-     -
+     - ``SIGNOFF PASS kpn_top_b: 30 passed``
+     - none

@@ -90,7 +90,7 @@ routed databases from M1 up.
   global stage leaves 27 partition inputs above the 100 ps of slew that the
   views assume (runs/017, runs/019). Flat timing judges those paths, and
   the top's sign-off agrees with it within 2.3 ps on the worst of them
-  (`make check-views`, runs/022).
+  (`make check-views`, runs/023).
 - The router's restart session (`flow/route/top_droute.tcl`) has not run,
   because no build since it was written met DRT-1231.
 - Two surviving mutants change the ports only where the specification
@@ -104,6 +104,12 @@ routed databases from M1 up.
   Every level is within its locked cell bar.
 - The SRAM models are typical only, so power, drop and the timing of paths
   at an SRAM are estimates (see the integration notes, Estimates).
+- No sign-off configuration exists for a stepping with the kernel-wait bit
+  alone (see the integration notes).
+- In steps 3 and 4 of `make signoff`, make gives its job slots to the
+  checks before the top's sign-off runs and its respin, which are the
+  longest jobs of those steps; in runs/023 they started 8 and 9 minutes
+  late.
 
 ## Using the repository
 
@@ -119,7 +125,7 @@ result is signed off by `signoff` alone.
 | `make synth` | synthesis of every level |
 | `make place` | floorplan, power grid, scan and placement of every level |
 | `make final-gen`, `final-app`, `final-top` | a level to GDS |
-| `make signoff` | both revisions: revision A from the RTL to GDS, revision B from revision A's databases, the sign-off run of every level, and the project's checks on both, each with its bad case (about five hours) |
+| `make signoff` | both revisions: revision A from the RTL to GDS, revision B from revision A's databases, the sign-off run of every level, and the project's checks on both, each with its bad case (6 h 21 min with `make release` at `-j4`, runs/023) |
 | `make release` | `make signoff` with `SIGNOFF_FLAGS=--release`, then the hand-off views and the labelled picture of the top |
 | `make check-xprop`, `check-scan`, `check-slvt`, `check-spares`, `check-timing`, `check-views` | the project's checks on revision A; each has a `-bad` case that must fail |
 | `make checks-b`, `checks-b-bad` | the same checks on revision B (scan shift, four-state reset, flat timing, spares), its XOR below M1, the rounding of the respun clamp and the bench of each change alone, with their bad cases |
