@@ -67,16 +67,24 @@ test-flow: place-gen check-place-gen check-bad-case
 # build, and the top's respin beside the top's sign-off and revision A's
 # checks. The top's sign-off of revision B comes last, since it names the
 # application's report, beside revision B's checks and the bad cases.
+# The top's runs are the longest of the last two steps. They keep the caller's
+# job slots, and the checks beside them run in a make with CHECK_JOBS slots of
+# its own, so that the checks never take the slots first.
+CHECK_JOBS ?= 3
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory final-gen final-app respin-app views-app-b
 	@$(MAKE) --no-print-directory final-top & top=$$!; \
 	  $(MAKE) --no-print-directory -j1 signoff-gen signoff-app signoff-app-b; partitions=$$?; \
 	  wait $$top && test $$partitions -eq 0
-	@$(MAKE) --no-print-directory signoff-top respin-top checks check-place-gen check-place-app check-place-top \
-	  check-timing check-views
-	@$(MAKE) --no-print-directory signoff-top-b checks-b checks-bad check-bad-case check-timing-bad check-feed-points-bad \
-	  check-views-bad checks-b-bad check-handoff-sdc-bad
+	@$(MAKE) --no-print-directory signoff-top respin-top & top=$$!; \
+	  $(MAKE) --no-print-directory -j$(CHECK_JOBS) checks check-place-gen check-place-app check-place-top \
+	  check-timing check-views; checks=$$?; \
+	  wait $$top && test $$checks -eq 0
+	@$(MAKE) --no-print-directory signoff-top-b & top=$$!; \
+	  $(MAKE) --no-print-directory -j$(CHECK_JOBS) checks-b checks-bad check-bad-case check-timing-bad \
+	  check-feed-points-bad check-views-bad checks-b-bad check-handoff-sdc-bad; checks=$$?; \
+	  wait $$top && test $$checks -eq 0
 
 # Release: the whole sign-off of both revisions with the release bars, then the
 # hand-off views of both revisions and the README's picture of the top. Under
