@@ -10,6 +10,7 @@ include flow/top.mk
 include flow/respin.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/report.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all
@@ -83,7 +84,7 @@ signoff:
 	  wait $$top && test $$checks -eq 0
 	@$(MAKE) --no-print-directory signoff-top-b & top=$$!; \
 	  $(MAKE) --no-print-directory -j$(CHECK_JOBS) checks-b checks-bad check-bad-case check-timing-bad \
-	  check-feed-points-bad check-views-bad checks-b-bad check-handoff-sdc-bad; checks=$$?; \
+	  check-feed-points-bad check-views-bad check-views-lib-bad checks-b-bad check-handoff-sdc-bad; checks=$$?; \
 	  wait $$top && test $$checks -eq 0
 
 # Release: the whole sign-off of both revisions with the release bars, then the

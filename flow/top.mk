@@ -74,6 +74,15 @@ $(TOP_SOURCES): $(TOP_DIR)/final.odb $(ROUTE_DIR)/top_sources.tcl
 	  >$(TOP_DIR)/sources.log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/sources.log | tail -5; exit 1; }
 	@grep "^Feed points" $(TOP_DIR)/sources.log
 
+# Hold buffers of the routed top by class, with the count that routing made
+# unnecessary (HOLD_CLASS_DB and HOLD_CLASS_SPEF name another database)
+.PHONY: hold-classes-top
+hold-classes-top: $(TOP_DIR)/final.odb
+	@echo "hold classes: $(TOP), log in $(TOP_DIR)/hold_classes.log"
+	@$(call PNR_ENV,$(TOP)) $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/top_hold_classes.tcl \
+	  >$(TOP_DIR)/hold_classes.log 2>&1 || { grep -E "ERROR|Error" $(TOP_DIR)/hold_classes.log | tail -5; exit 1; }
+	@grep -E "^(hold_buffers|removable_buffers)" $(TOP_DIR)/hold_classes.rpt
+
 .PHONY: cts-top trunk-top global-top route-top eco-top hold-top patch-top final-top image-top-labelled sources-top signoff-top
 cts-top: $(TOP_DIR)/cts.odb
 trunk-top: $(TOP_DIR)/trunk.odb

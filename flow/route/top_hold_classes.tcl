@@ -12,9 +12,9 @@ set classes(samples) 5
 set classes(smallest) 20
 
 # Margins
-# The tree stage repairs hold to 15 ps on placement-estimate wires. A buffer counts
-# as removable only if the hold stage's margins on extracted wires remain.
-set classes(tree_margin) 15
+# The tree stage repairs hold to 10 ps on placement-estimate wires. A buffer
+# counts as removable only if the hold stage's margins on extracted wires remain.
+set classes(tree_margin) 10
 set classes(kept_margins) {ff 8 ss 3}
 
 # Check the inputs
@@ -472,6 +472,7 @@ dict for {name class} $endpoint_class {
 # Class lines
 set causes {"clock skew" "clock derate" "short data path" margin "gained after the tree stage"}
 set lines {}
+set removable_total 0
 set order [lsort -decreasing -integer -index 1 [lmap class [lsort -unique [dict values $buffer_class]] {
   list $class [llength [lmap {inst each} $buffer_class {expr {$each eq $class ? 1 : [continue]}}]]}]]
 foreach entry $order {
@@ -514,6 +515,7 @@ foreach entry $order {
   }
   set cause [lindex [lsort -real -decreasing -stride 2 -index 1 $shares] 0]
   set endpoints [llength $members]
+  set removable_total [expr {$removable_total + [lindex $sums 6]}]
   lappend lines [format "class %-48s buffers %4d endpoints %4d per_endpoint %.2f skew_ff %+.1f data_ff %.1f derate_ff %.1f slack_ff %.1f slack_ss %.1f crossing_taps %d/%d stages %s shares %s removable %d cause %s" \
     "{$class}" $count $endpoints [expr {$endpoints ? double($count) / $endpoints : 0.0}] \
     [median $values(skew)] [median $values(data)] [median $values(derate)] [median $values(ff_slack)] [median $values(ss_slack)] \
@@ -574,6 +576,7 @@ foreach line $lines {
 foreach line [concat $samples $rows] {
   puts $out $line
 }
+puts $out "removable_buffers $removable_total"
 close $out
-puts "hold classes: [llength $lines] classes written to $classes(report)"
+puts "hold classes: [llength $lines] classes, $removable_total removable buffers, written to $classes(report)"
 stage_end
