@@ -76,14 +76,14 @@ synth-b: $(ECO_B)/kpn_app/synth.v $(ECO_B)/kpn_top/synth.v
 # partition. Sign-off's macros check holds the LEF to the one that the top's
 # database was made with, the base's.
 define eco_view_rules
-$$(eval $$(call content_key,$(RESPIN_APP)/abstract_$(1).key,$(RESPIN_APP)/final.odb $(RESPIN_APP)/final.spef $(ROUTE_COMMON) $(PNR_LEVEL_FILES_kpn_app) $(ROUTE_DIR)/abstract.tcl $(call pnr_sdc,kpn_app),$(PNR_SETTINGS)))
+$$(eval $$(call content_key,$(RESPIN_APP)/abstract_$(1).key,$(RESPIN_APP)/final.odb $(RESPIN_APP)/final.spef $(ROUTE_COMMON) $(PNR_LEVEL_FILES_kpn_app) $(ROUTE_DIR)/abstract.tcl $(ROUTE_DIR)/view_liberty.py $(call pnr_sdc,kpn_app),$(PNR_SETTINGS)))
 
 $(RESPIN_APP)/abstract/kpn_app_$(1).lib: $(RESPIN_APP)/abstract_$(1).key
 	@mkdir -p $$(@D)
 	@echo "abstract: kpn_app revision B $(1), log in $(RESPIN_APP)/abstract_$(1).log"
 	@LEVEL=kpn_app BUILD_DIR=$(RESPIN_APP) NUM_THREADS=$(ECO_THREADS) FLOW_HOME=$(FLOW_HOME) VT_FLAVOURS="$(VT_FLAVOURS)" \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" CORNER=$(1) $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/abstract.tcl \
-	  >$(RESPIN_APP)/abstract_$(1).log 2>&1 || { grep -E "ERROR|Error" $(RESPIN_APP)/abstract_$(1).log | tail -5; exit 1; }
+	  >$(RESPIN_APP)/abstract_$(1).log 2>&1 || { grep -E "ERROR|Error|FAIL" $(RESPIN_APP)/abstract_$(1).log | tail -5; exit 1; }
 endef
 $(foreach corner,ss tt ff,$(eval $(call eco_view_rules,$(corner))))
 

@@ -67,19 +67,61 @@ $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 # Views of a partition for the top
 # Once a partition is routed, its views come from final.odb, each corner (ss, tt, ff)
 # in a session of its own, and replace those of the placed database. VIEW_SOURCE_LEVEL=place keeps
-# the placed ones; VIEW_SOURCE_LEVEL=final asks for routing first.
+# the placed ones; VIEW_SOURCE_LEVEL=final asks for routing first. The session then
+# measures each input's setup check with the derates of flat timing at 100 ps of input
+# slew, and view_liberty.py writes those checks and a 100 ps max_transition on every
+# input but the clock into the model, which stays beside the view as abstract_CORNER.model.lib.
 define routed_view_rules
 VIEW_SOURCE_$(1) ?= $$(if $$(wildcard $(BUILD)/$(1)/final.odb),final,place)
 ifeq ($$(VIEW_SOURCE_$(1)),final)
-$(foreach corner,ss tt ff,$$(eval $$(call content_key,$(BUILD)/$(1)/abstract_routed_$(corner).key,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(ROUTE_COMMON) $(PNR_LEVEL_FILES_$(1)) $(ROUTE_DIR)/abstract.tcl $(call pnr_sdc,$(1)),$(PNR_SETTINGS))))
+$(foreach corner,ss tt ff,$$(eval $$(call content_key,$(BUILD)/$(1)/abstract_routed_$(corner).key,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(ROUTE_COMMON) $(PNR_LEVEL_FILES_$(1)) $(ROUTE_DIR)/abstract.tcl $(ROUTE_DIR)/view_liberty.py $(call pnr_sdc,$(1)),$(PNR_SETTINGS))))
 $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_tt.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/abstract_routed_%.key
 	@mkdir -p $$(@D)
 	@echo "abstract: $(1) $$* from the routed database, log in $(BUILD)/$(1)/abstract_$$*.log"
 	@$(call PNR_ENV,$(1)) CORNER=$$* $(OPENROAD) -no_init -no_splash -exit $(ROUTE_DIR)/abstract.tcl \
-	  >$(BUILD)/$(1)/abstract_$$*.log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/$(1)/abstract_$$*.log | tail -5; exit 1; }
+	  >$(BUILD)/$(1)/abstract_$$*.log 2>&1 || { grep -E "ERROR|Error|FAIL" $(BUILD)/$(1)/abstract_$$*.log | tail -5; exit 1; }
+	@grep -h "^abstract: $(1)_$$* [0-9]" $(BUILD)/$(1)/abstract_$$*.log
 endif
 endef
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call routed_view_rules,$(level))))
+
+# Broken inputs of the view rewrite, each of which must stop it
+# The tile's slow view is rewritten again from its written model and table, once
+# with a setup value that cannot be read, once with an input renamed in the model
+# and once with a written check 1 ps away from the one the session measured. The
+# model and table are read where they lie and never made from here, because the
+# flow's own runs own them.
+VIEW_LIB_BAD := $(BUILD)/kpn_gen/view_lib_bad
+VIEW_LIB_BAD_MODEL := $(BUILD)/kpn_gen/abstract_ss.model.lib
+VIEW_LIB_BAD_CHECKS := $(BUILD)/kpn_gen/abstract_ss.checks
+VIEW_LIB_BAD_UNREADABLE = /setup_rising/{n;n;s/values("[^"]*")/values("1.2.3")/}
+VIEW_LIB_BAD_RENAMED = s/pin("feat_valid")/pin("feat_valid_renamed")/
+VIEW_LIB_BAD_MOVED = /^setup / && !moved {$$4 += 1; moved = 1} 1
+
+# $(call view_lib_bad_case,NAME,MODEL EDIT,TABLE EDIT,MESSAGE)
+define view_lib_bad_case
+	@sed '$(2)' $(VIEW_LIB_BAD_MODEL) >$(VIEW_LIB_BAD)/$(1).lib
+	@awk '$(3)' $(VIEW_LIB_BAD_CHECKS) >$(VIEW_LIB_BAD)/$(1).checks
+	@if cmp -s $(VIEW_LIB_BAD)/$(1).lib $(VIEW_LIB_BAD_MODEL) && cmp -s $(VIEW_LIB_BAD)/$(1).checks $(VIEW_LIB_BAD_CHECKS); then \
+	  echo "abstract: the $(1) case was not written"; exit 1; fi
+	@echo "abstract: view rewrite with $(1), which must fail"
+	@if $(PYTHON) $(ROUTE_DIR)/view_liberty.py --model $(VIEW_LIB_BAD)/$(1).lib --checks $(VIEW_LIB_BAD)/$(1).checks \
+	  --slew 100 --output $(VIEW_LIB_BAD)/$(1).out.lib >$(VIEW_LIB_BAD)/$(1).log 2>&1; then echo "abstract: the $(1) case passed"; exit 1; fi
+	@grep "FAIL" $(VIEW_LIB_BAD)/$(1).log
+	@grep -q "FAIL .*$(4)" $(VIEW_LIB_BAD)/$(1).log || { echo "abstract: the $(1) case failed for another reason"; exit 1; }
+	@test ! -e $(VIEW_LIB_BAD)/$(1).out.lib || { echo "abstract: the $(1) case left a view behind"; exit 1; }
+endef
+
+.PHONY: check-views-lib-bad
+check-views-lib-bad:
+	@test -f $(VIEW_LIB_BAD_MODEL) -a -f $(VIEW_LIB_BAD_CHECKS) || \
+	  { echo "abstract: FAIL no written model and table of the routed tile in $(BUILD)/kpn_gen"; exit 1; }
+	@mkdir -p $(VIEW_LIB_BAD)
+	@rm -f $(VIEW_LIB_BAD)/*.out.lib
+	$(call view_lib_bad_case,unreadable_value,$(VIEW_LIB_BAD_UNREADABLE),1,cannot read the value)
+	$(call view_lib_bad_case,renamed_input,$(VIEW_LIB_BAD_RENAMED),1,inputs missing from the view: feat_valid)
+	$(call view_lib_bad_case,moved_check,,$(VIEW_LIB_BAD_MOVED),ps apart)
+	@echo "abstract: failed as it must"
 
 .PHONY: route final
 route: route-gen route-app
