@@ -5,8 +5,11 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 design carries, and the test or run that covers it. Rows R1 to R9 come from
 the review of the plan, and rows S1 to S4 from a second reading of the plan
-and the requirements. Test names are runs of the top-level testbench
-(``tb/kpn_tb.sv``) or checks of ``make signoff``.
+and the requirements. Rows P1 to P5 come from the review of the plan of
+release 1.1 (power and area recovery), and rows G1 to G4 from the review of
+the clock gates in front of the line memories and the banks. Test names are
+runs of the top-level testbench (``tb/kpn_tb.sv``) or checks of ``make
+signoff``. A row whose run is still to come says so.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +136,90 @@ and the requirements. Test names are runs of the top-level testbench
        cross them, at the same places in every orientation
      - sign-off ``ir`` of ``kpn_gen`` with those feed points (676 a supply,
        ``make feed-points``): 0.85% on VSS and 0.74% on VDD (runs/010)
+   * - P1
+     - A release run compares every figure with ``runs/signoff.csv`` within
+       2%, so after a 5% power change it fails the record check at every
+       changed level.
+     - high
+     - the candidate of release 1.1 is built first, its rows are renewed by
+       recording runs at its commit, and only then does the release run start
+     - recording runs of the candidate; still to come
+   * - P2
+     - The README's count of removable top hold buffers (about 1,100) was
+       taken on runs/016's 3,257 buffers with a 15 ps tree margin, before
+       runs/019 took 1,134 of them out, so it cannot set the target.
+     - medium
+     - the class script takes the tree stage's 10 ps margin and writes the
+       removable total; it runs on release 1.0's routed top and sets the
+       target
+     - ``make hold-classes-top`` on the rebuild of release 1.0; still to
+       come
+   * - P3
+     - 44 mW of the 185.3 mW is the memories' stated power and the top's own
+       logic is 7.4 mW, so a 5% cut spread evenly over the levels cannot be
+       met, and sizing in the tile spends its 13.5 ps of setup.
+     - medium
+     - the cut is split by level from the breakdown of release 1.0; most of
+       it comes from the memories' clock pins (3.2 mW each whenever the clock
+       runs), which the clock gates of rows G1 to G4 stop in idle cycles; the
+       tile's logic and timing are left as released
+     - ``make breakdown-gen`` and ``breakdown-app`` on release 1.0
+       (runs/024); ``breakdown-top`` and the candidate still to come
+   * - P4
+     - A recovery step on revision A can take the slack that revision B
+       needs on the luma TVALID and TREADY nets that the kernel-wait bit
+       taps (4.2 ps of the top's setup in release 1.0).
+     - high
+     - each candidate base is judged on both revisions: the top's respin
+       estimate and the application's respin timing must keep setup and
+       hold at or above zero, and the drivers of the tapped nets are kept
+       out of sizing and threshold changes
+     - ``make respin-top-estimate`` and ``respin-app`` on each candidate;
+       still to come
+   * - P5
+     - The views' checks are scalars at an ideal slew, so a slower edge into
+       a partition looks free to the top, and downsizing at a partition input
+       passes the top's own timing.
+     - medium
+     - each view declares the slew it assumes as the maximum transition of
+       its inputs, so the top's repair and the sign-off's electrical check
+       hold every partition input to it; boundary changes are judged on flat
+       timing
+     - ``make check-views-lib-bad`` (runs/024); ``make check-flat`` and
+       ``check-views`` and the sign-off's ``electrical`` check on a routed
+       top still to come
+   * - G1
+     - Two of the application's line memories reach only about 39 ps of
+       their 60 ps lead at FF in release 1.0, and the gate ahead of them
+       takes about 5 ps more, so their inputs need more hold buffers.
+     - low
+     - the tree stage searches every tap and size for each memory and keeps
+       the closest lead; the hold buffers are counted against release 1.0
+     - the application's final report (``macro_early_ff_ps``,
+       ``hold_buffers``) and the cell bar of ``signoff run``; still to come
+       on a gated application (34 ps on the tree stage's report, runs/024)
+   * - G2
+     - A bank's clock gate takes the enable about 30 ps before the bank's own
+       pin would, so the slot path is shorter than the bank pin's check
+       reports.
+     - medium
+     - flat timing is to end the slot path at the gate's enable as well as
+       at the bank's write enable; not done yet
+     - ``make check-flat`` (``checks/flat_timing.tcl``); still to come on
+       the gated top
+   * - G3
+     - A gated memory's model keeps its read word until the next access,
+       where the ungated model turned it unknown at the next idle edge, so a
+       capture one clock late is no longer seen.
+     - low
+     - none yet; the read word stays in the model
+     - open, listed in the README
+   * - G4
+     - A gate held open, by its enable tied high or its test enable tied to
+       ``scan_en``'s opposite, keeps the function, so no bench run or mutant
+       sees it.
+     - low
+     - the power figure is recorded, and a gate held open adds 3.2 mW a
+       memory
+     - the sign-off's ``record`` check against ``runs/signoff.csv`` once
+       the candidate's rows are recorded; still to come

@@ -209,7 +209,9 @@ applies its own. The top's views are timed with its partitions' views of
 the same revision. On the build of runs/016 the partitions' Liberty and
 LEF of revision A match, byte for byte, the flow's own partition views,
 with which the top is built. Sign-off reads the flow's databases and views,
-not the hand-off.
+not the hand-off. After release 1.0 the flow's partition views also carry
+setup checks measured with the derates of flat timing and a 100 ps input
+slew limit, which the hand-off views do not carry yet.
 
 One SPEF serves SS, TT and FF because the ASAP7 platform has a single
 extraction rule set, so the wire parasitics are the same at every corner.

@@ -370,6 +370,26 @@ standard cells without taps and macros.
      - 0
      - 5,788.5 / 3,764.6 / 1,858.5
      - :doc:`023-release-of-record`
+   * - rebuild-1
+     - kpn_gen, kpn_app
+     - release 1.0 (2492571) rebuilt to the partitions' sign-off, equal to runs/023; power and cell breakdown, memory activity
+     - gen +13.5, app +4.6
+     - 0
+     - gen +7.4, app +6.9
+     - 0
+     - 0
+     - 5,788.5 / 3,764.6
+     - :doc:`024-power-breakdown`
+   * - gated-app-2
+     - kpn_app
+     - memory clock gates on the frozen outline; routed and through the ECO stage, the hold stage stopped on DRT-1231
+     - -21.4 (after the ECO stage)
+     - -1,074.8
+     - -0.2 (after the ECO stage)
+     - 0
+     - 0 after routing
+     - not recorded
+     - :doc:`024-power-breakdown`
 
 Testbench and mutants
 ---------------------

@@ -17,9 +17,25 @@ application, and the top's own logic fills the gaps between them.
 
 ## Status
 
-Release 1.0 is commit `f9a5c1e` ([doc/release.rst](doc/release.rst)). One
-uninterrupted `make -j4 release` on a clean clone of that commit, from an
-empty build folder, built both revisions from the RTL and signed off every
+Release 1.0 is commit `f9a5c1e` ([doc/release.rst](doc/release.rst)). To
+build it, check out that commit and run `make -j4 release` from an empty
+build folder (6 h 21 min on 15 cores, runs/023). The figures of this
+section are release 1.0's.
+
+Main holds the work toward release 1.1, which is not built to sign-off
+yet. Its first step gates the clocks of the line memories and the kernel
+banks with their own enables, because a memory's clock pin draws 3.2 mW
+whenever its clock runs (runs/024). That changes the RTL of the two
+memory wrappers and the tree stages, and the generator tile stays as
+released. The breakdown of release 1.0's partitions (`make breakdown-gen
+breakdown-app`) and the memories' activity stand in runs/024. A candidate
+application on the frozen outline has not finished: its hold stage stopped
+on DRT-1231 and its routed setup missed by 21.4 ps on the kernel store's
+port paths (runs/024). What release 1.1 still needs is listed under Open
+items.
+
+Release 1.0 in detail: one uninterrupted `make -j4 release` on a clean
+clone of `f9a5c1e`, from an empty build folder, built both revisions from the RTL and signed off every
 level of both with the release bars, under which an open item fails
 (runs/023, 6 h 21 min). That build is the build of record. The project's
 checks pass on both revisions, each bad case fails as it must, and `make
@@ -73,8 +89,11 @@ the period at synthesis, and gives up one pixel per clock (runs/001).
 
 ### Freezes
 
-The RTL of commit `75f6467` is frozen, and the outlines with it. The
-limits hold each level's die area as a goal (kpn_gen at most 15,200 um2,
+The RTL of commit `75f6467` is frozen for release 1.0, and the outlines
+with it. Release 1.1 changes the RTL of the two gated memory wrappers and
+their instances only, and keeps every outline (the application's floorplan
+takes its frozen core width instead of deriving it). The testbench and its
+vectors are locked with the limits. The limits hold each level's die area as a goal (kpn_gen at most 15,200 um2,
 kpn_app 13,250 um2, kpn_top 104,200 um2), and the throughput goal is 1000
 pixels a kilo-clock, one pixel per clock within a row at 25 multipliers.
 `signoff lock` passes with the limits in `signoff/`. Revision B changes
@@ -82,6 +101,33 @@ only copies of the RTL and the testbench, patched by `eco/`, and the
 routed databases from M1 up.
 
 ## Open items
+
+Release 1.1 (power and area recovery):
+
+- No build of the gated application or top has reached sign-off, so the
+  power saving of the gates (about 17.5 mW estimated from the Liberty and
+  the memories' activity, runs/024) is not measured. The candidate
+  application needs its kernel store's port paths closed again and a
+  hold stage that survives DRT-1231.
+- The top's breakdown and its hold-buffer classes on release 1.0, which
+  set the hold-buffer target, are still to run (`make breakdown-top`,
+  `make hold-classes-top`).
+- The partitions' views now declare a 100 ps maximum transition on every
+  input but the clock and carry setup checks measured with flat timing's
+  derates at 100 ps (`flow/route/abstract.tcl`, `view_liberty.py`, with
+  `make check-views-lib-bad`). That moves the checks by +20 to +49 ps
+  (runs/024), and it has not been judged against flat timing on a routed
+  top. The hand-off Liberty of the partitions is still written the old
+  way, so it no longer equals the flow's views.
+- The top's unneeded hold buffers are not taken out, and flat timing does
+  not yet end the slot path at a bank's clock gate (design review G2).
+- A gated memory's model keeps its read word until the next access, so a
+  capture one clock late is no longer seen by the bench (design review
+  G3).
+- Revision B has not been carried onto a new base, and the recording
+  runs and the release run of 1.1 have not run.
+
+Release 1.0:
 
 - The hold buffers that the tree stage placed and that routing made
   unnecessary are not taken out (about 1,100 of the top's 2,123, runs/019),
@@ -106,10 +152,11 @@ routed databases from M1 up.
   at an SRAM are estimates (see the integration notes, Estimates).
 - No sign-off configuration exists for a stepping with the kernel-wait bit
   alone (see the integration notes).
-- In steps 3 and 4 of `make signoff`, make gives its job slots to the
-  checks before the top's sign-off runs and its respin, which are the
-  longest jobs of those steps; in runs/023 they started 8 and 9 minutes
-  late.
+- In steps 3 and 4 of `make signoff` of release 1.0, make gave its job
+  slots to the checks before the top's sign-off runs and its respin; in
+  runs/023 they started 8 and 9 minutes late. Main runs the checks in a
+  make with slots of their own (`CHECK_JOBS`), which no release run has
+  used yet.
 
 ## Using the repository
 
@@ -133,6 +180,8 @@ result is signed off by `signoff` alone.
 | `make eco-b`, `synth-b`, `bench-b`, `bench-b-bad` | revision B's patched copies of the RTL and testbench, their netlists and the bench |
 | `make handoff`, `check-handoff-sdc-bad` | the hand-off views of both revisions with their manifests, and the bad case of the SDC check |
 | `make check-repeat REPEAT_FIRST=DIR REPEAT_SECOND=DIR` | two builds of a level compared stage by stage, with `check-repeat-bad` |
+| `make breakdown-gen`, `breakdown-app`, `breakdown-top`, `breakdown-bad` | a level's sign-off power and placed cells by class, with each memory's activity, after its sign-off run (`BREAKDOWN_INPUT=DIR` reads another build) |
+| `make hold-classes-top` | the routed top's hold buffers by class, with the count that routing made unnecessary |
 
 `build/` holds every generated file. Stages rebuild when the content of
 their inputs changes. Each level's sessions run at pinned thread counts
