@@ -6,11 +6,11 @@ those of f9a5c1e, in an empty folder with the pinned thread counts:
 ``make -j4 final-gen final-app``, then ``final-top`` beside ``signoff-gen``
 and ``signoff-app``. The partitions repeat runs/023 exactly: kpn_gen 41,612
 placed cells with 2,008 hold buffers, kpn_app 25,356 with 3,301, the same
-slack, and SIGNOFF PASS with 28 checks each (the lock, frozen, antenna,
-rebuilt, levels and faults checks do not apply outside a release run). The
-top's build had not finished when this record was written, so its
-breakdown, the class count of its hold buffers and its sign-off are still
-to come.
+slack, and SIGNOFF PASS with 28 checks each (lock, frozen, antenna,
+rebuilt, levels and faults were not applicable in these runs, which were
+not release runs; runs/023 passed 29). The top's build had not finished
+when this record was written, so its breakdown, the class count of its
+hold buffers and its sign-off are still to come.
 
 Breakdown
 ---------
