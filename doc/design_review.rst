@@ -212,7 +212,11 @@ signoff``. A row whose run is still to come says so.
        where the ungated model turned it unknown at the next idle edge, so a
        capture one clock late is no longer seen.
      - low
-     - none yet; the read word stays in the model
+     - none; a probe on a patched copy of the RTL, with the kernel return
+       register capturing a clock late, failed the workload, pauses and
+       random runs with either model, because the kernel then reaches the
+       application a clock late; the line memories' word buffers were not
+       probed
      - open, listed in the README
    * - G4
      - A gate held open, by its enable tied high or its test enable tied to
