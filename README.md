@@ -121,9 +121,11 @@ Release 1.1 (power and area recovery):
   way, so it no longer equals the flow's views.
 - The top's unneeded hold buffers are not taken out, and flat timing does
   not yet end the slot path at a bank's clock gate (design review G2).
-- A gated memory's model keeps its read word until the next access, so a
-  capture one clock late is no longer seen by the bench (design review
-  G3).
+- A gated memory's model keeps its read word until the next access, where
+  the ungated one turned it unknown at the next idle edge. A probe with
+  the kernel return register capturing a clock late still failed the
+  bench, and the line memories' word buffers were not probed (design
+  review G3).
 - Revision B has not been carried onto a new base, and the recording
   runs and the release run of 1.1 have not run.
 
