@@ -745,17 +745,6 @@ delay, read at each corner from its timing view, is the latency of its clock
 pin. The SRAM clock pins hang on the register tree and are clocked about
 60 ps early, so that their 55 ps input hold is met without hold buffers.
 
-A memory's clock pin draws the same energy on every edge, whether the memory
-is enabled or not (1.345 pJ an edge in its Liberty, 3.2 mW at 1.188 GHz). The
-wrappers of the line memories and the banks therefore gate the memory's clock
-with its own enable, and scan_en forces the gate on like every other. On the
-workload a line memory is enabled in 28% of the clocks and a bank in 35%. The
-tile's preset memory is read in 84% of the clocks, so its clock is not gated,
-and its enable keeps the request logic's timing. In a partition the gate is
-the memory clock's driver at its tap on the register tree, and the buffer
-beside the pin stays. In the top the gate stands between the pin buffer and
-the bank.
-
 SLVT cells are at most 28% of each level's cells.
 
 Test and respin provisions

@@ -168,13 +168,12 @@ module kpn_app_luma (
 
   for (genvar m = 0; m < 4; m++) begin : line
     kpn_sram_256x64 memory (
-      .clk         (clk),
-      .test_enable (scan_en),
-      .enable      (memory_enable[m]),
-      .write       (memory_write),
-      .address     (memory_address),
-      .write_data  (memory_write_data),
-      .read_data   (memory_read_data[m])
+      .clk        (clk),
+      .enable     (memory_enable[m]),
+      .write      (memory_write),
+      .address    (memory_address),
+      .write_data (memory_write_data),
+      .read_data  (memory_read_data[m])
     );
   end
 

@@ -2,7 +2,6 @@
 
 module kpn_sram_256x64 (
   input  logic        clk,
-  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -10,23 +9,12 @@ module kpn_sram_256x64 (
   output logic [63:0] read_data
 );
 
-  logic memory_clk;
-
-  // Stop the memory's clock in idle cycles. Its clock pin draws the same
-  // energy on every edge, whether the memory is enabled or not.
-  kpn_clock_gate gate (
-    .clk         (clk),
-    .enable      (enable),
-    .test_enable (test_enable),
-    .gated_clk   (memory_clk)
-  );
-
   fakeram_256x64 memory (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (memory_clk),
+    .clk     (clk),
     .ce_in   (enable)
   );
 

@@ -68,13 +68,12 @@ module kpn_top_bank #(
   end
 
   kpn_sram_256x256 sram (
-    .clk         (clk),
-    .test_enable (scan_en),
-    .enable      (read | write),
-    .write       (write),
-    .address     (read ? fetch_column[9:2] : write_column[9:2]),
-    .write_data  ({56'd0, write_kernel}),
-    .read_data   (memory_data)
+    .clk        (clk),
+    .enable     (read | write),
+    .write      (write),
+    .address    (read ? fetch_column[9:2] : write_column[9:2]),
+    .write_data ({56'd0, write_kernel}),
+    .read_data  (memory_data)
   );
 
   assign read_data = memory_data[199:0];

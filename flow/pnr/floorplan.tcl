@@ -43,12 +43,6 @@ set tap_area 0.0
 foreach pass {first final} {
   set core_width [expr {($needed + $tap_area) / ($plan(utilization) * $core_height)}]
   set core_width [snap $core_width $plan(grid_x)]
-
-  # Keep the frozen outline of a level whose RTL changed after the freeze
-  if {$pass eq "final" && [info exists setting(core_width)]} {
-    puts [format "Derived core width %.3f um, frozen %.3f um" $core_width $setting(core_width)]
-    set core_width $setting(core_width)
-  }
   make_floorplan $core_width
   place_level_macros
   insert_taps

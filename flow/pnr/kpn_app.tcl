@@ -4,7 +4,6 @@ set setting(blocks) {}
 set setting(max_layer) M6
 set setting(supply_pin_layer) M6
 set setting(die_height) [expr {2 * $plan(tile_height) + $plan(channel)}]
-set setting(core_width) 62.208
 set setting(chains) [dict create clk [range 0 8]]
 
 # Macros

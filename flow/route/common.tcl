@@ -26,10 +26,6 @@ set tree(memory_sizes) {
   {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L} {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 }
-# A gated memory's clock gate takes its driver's place, at the size nearest in drive
-set tree(memory_gates) {
-  BUFx12_ASAP7_75t_L ICGx5_ASAP7_75t_L BUFx8_ASAP7_75t_L ICGx4_ASAP7_75t_L BUFx4_ASAP7_75t_L ICGx3_ASAP7_75t_L
-}
 set tree(setup_margin) 10
 set tree(hold_margin) 4
 
@@ -68,19 +64,6 @@ proc connect_supplies {} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
   global_connect
-}
-
-# Clock gate that drives a macro clock pin, if any
-proc clock_gate_of {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  return [$driver getInst]
 }
 
 # Macro clock pins

@@ -56,7 +56,7 @@ proc trunk_to {trunk_net x y} {
 # latency, which is searched by halves for the step that puts the pin closest to
 # the wanted lead over the mean register arrival. All memories are searched
 # together, with one timing update per round.
-proc hang_memory_clocks {entries early source} {
+proc hang_memory_clocks {iterms early source} {
   global tree plan
   set corner $tree(memory_corner)
   set target [expr {[lindex [register_latency $corner] 0] - $early}]
@@ -64,8 +64,7 @@ proc hang_memory_clocks {entries early source} {
   lassign [$source getLocation] port_x port_y
 
   set memories {}
-  foreach entry $entries {
-    lassign $entry iterm gate
+  foreach iterm $iterms {
     set macro [$iterm getInst]
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -73,28 +72,14 @@ proc hang_memory_clocks {entries early source} {
     set index [llength $memories]
 
     # Driver, wire, and buffer beside the pin, outside the macro halo
-    # A memory's clock gate is its driver, so that the gate's clock pin stays at
-    # the tap, away from the long wire's slow edge.
-    if {$gate eq ""} {
-      set input A
-      set driver [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $tree(memory_sizes) 0 0]] memory_clock_driver$index]
-      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $tree(memory_sizes) 0 1]] memory_clock_buffer$index]
-      set wire [odb::dbNet_create [block] memory_clock_wire$index]
-      set net [odb::dbNet_create [block] memory_clock$index]
-      foreach each [list $wire $net] {
-        $each setSigType CLOCK
-      }
-      [$driver findITerm Y] connect $wire
-    } else {
-      set input CLK
-      set driver $gate
-      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $tree(memory_sizes) 0 1]] memory_clock_buffer$index]
-      set wire [[$gate findITerm GCLK] getNet]
-      set net [odb::dbNet_create [block] memory_clock$index]
-      foreach each [list $wire $net] {
-        $each setSigType CLOCK
-      }
+    set driver [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $tree(memory_sizes) 0 0]] memory_clock_driver$index]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $tree(memory_sizes) 0 1]] memory_clock_buffer$index]
+    set wire [odb::dbNet_create [block] memory_clock_wire$index]
+    set net [odb::dbNet_create [block] memory_clock$index]
+    foreach each [list $wire $net] {
+      $each setSigType CLOCK
     }
+    [$driver findITerm Y] connect $wire
     [$buffer findITerm A] connect $wire
     [$buffer findITerm Y] connect $net
     $iterm connect $net
@@ -121,7 +106,7 @@ proc hang_memory_clocks {entries early source} {
     foreach inst [lrange $trunk 0 end-1] {
       lappend taps [list [[$inst findITerm Y] getNet] {*}[$inst getLocation] "[$inst getName]/Y"]
     }
-    lappend memories [dict create iterm $iterm driver $driver input $input buffer $buffer taps $taps]
+    lappend memories [dict create iterm $iterm driver $driver buffer $buffer taps $taps]
   }
 
   # Time each tap once
@@ -202,24 +187,20 @@ proc hang_memory_clocks {entries early source} {
   # Report the kept steps
   foreach memory $memories {
     set macro_pin [[[dict get $memory iterm] getInst] getName]/clk
-    set tap [lindex [dict get $memory ladder] [lindex [dict get $memory best] 1] 0]
+    lassign [lindex [dict get $memory ladder] [lindex [dict get $memory best] 1]] tap driver_size buffer_size
     set lead [expr {$early + $target - [pin_latency $macro_pin $corner]}]
     puts [format "Memory clock %s from %s by %s and %s, %.1f ps early at %s" $macro_pin [lindex $tap 3] \
-      [[[dict get $memory driver] getMaster] getName] [[[dict get $memory buffer] getMaster] getName] $lead $corner]
+      $driver_size $buffer_size $lead $corner]
   }
 }
 
 proc apply_memory_step {memory step} {
-  global tree
   lassign $step tap driver_size buffer_size
   lassign $tap tap_net x y
   set driver [dict get $memory driver]
-  set input [$driver findITerm [dict get $memory input]]
+  set input [$driver findITerm A]
   if {[$input getNet] ne $tap_net} {
     $input connect $tap_net
-  }
-  if {[dict get $memory input] eq "CLK"} {
-    set driver_size [dict get $tree(memory_gates) $driver_size]
   }
   $driver setLocation $x $y
   $driver swapMaster [[ord::get_db] findMaster $driver_size]
@@ -228,15 +209,10 @@ proc apply_memory_step {memory step} {
 
 # Take the memory clock pins off the clock
 # The tree builder would give the memories a tree of their own and clock them
-# about 150 ps before the registers. They are hung on the register tree below,
-# and so are their clock gates.
+# about 150 ps before the registers. They are hung on the register tree below.
 set memory_clocks {}
 foreach iterm [macro_clock_pins] {
-  set gate [clock_gate_of $iterm]
-  lappend memory_clocks [list $iterm $gate]
-  if {$gate ne ""} {
-    [$gate findITerm CLK] disconnect
-  }
+  lappend memory_clocks [list $iterm [$iterm getNet]]
   $iterm disconnect
 }
 
@@ -264,7 +240,7 @@ estimate_parasitics -placement
 
 # Hang the memory clock pins on the register tree, early
 progress "memory clock pins"
-hang_memory_clocks $memory_clocks $tree(memory_early) $port_buffer
+hang_memory_clocks [lmap entry $memory_clocks {lindex $entry 0}] $tree(memory_early) $port_buffer
 connect_supplies
 estimate_parasitics -placement
 

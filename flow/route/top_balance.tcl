@@ -86,16 +86,6 @@ proc leaf_pins {inst} {
   return $pins
 }
 
-# Macro whose clock pin a gate drives, if any
-proc gated_macro {inst} {
-  foreach load [[output_net $inst] getITerms] {
-    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock] && [[$load getMTerm] getName] eq "clk"} {
-      return [$load getInst]
-    }
-  }
-  return ""
-}
-
 # Taps, gates and macro pin buffers hung on the trunk, found in the database
 # A hanger's input is traced back through its delay chain to the trunk node that
 # feeds it. Gates fed from inside a tree are no hangers.
@@ -127,9 +117,6 @@ proc find_hangers {} {
     if {[string match clock_pin_* $name]} {
       set macro [[lindex [lmap iterm [[output_net $inst] getITerms] {
         expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
-      if {[string match ICG* [[$macro getMaster] getName]]} {
-        set macro [gated_macro $macro]
-      }
       set block [[$macro getMaster] getName]
       dict set hanger name [string range $name 10 end]
       dict set hanger kind [expr {$block in $setting(blocks) ? "partition" : "bank"}]

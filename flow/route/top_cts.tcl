@@ -23,19 +23,11 @@ set trunk(pin_buffer) BUFx8_ASAP7_75t_SL
 set trunk(cts_rounds) 5
 
 # Take the bank and partition clock pins off the clock
-# Both are hung on the trunk below, each by a buffer of its own beside the pin. A
-# bank behind a clock gate stays on it, and the gate goes between the buffer and
-# the pin.
-set trunk(pin_gate) ICGx5_ASAP7_75t_SL
+# Both are hung on the trunk below, each by a buffer of its own beside the pin.
 set macro_pins {}
 foreach iterm [macro_clock_pins] {
-  set gate [clock_gate_of $iterm]
-  lappend macro_pins [list $iterm $gate]
-  if {$gate ne ""} {
-    [$gate findITerm CLK] disconnect
-  } else {
-    $iterm disconnect
-  }
+  lappend macro_pins $iterm
+  $iterm disconnect
 }
 estimate_parasitics -placement
 
@@ -148,7 +140,7 @@ set hangers [lmap hanger $hangers {set_chain $hanger 0}]
 progress "clock tree"
 set gated_nets {}
 foreach inst [[block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [gated_macro $inst] eq ""} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gated_nets [output_net $inst]
   }
 }
@@ -211,8 +203,7 @@ detailed_placement
 
 # Hang each macro clock pin on its nearest trunk node
 # The buffer stands beside the pin, outside the halo, in the area that the pin faces.
-foreach entry $macro_pins {
-  lassign $entry iterm gate
+foreach iterm $macro_pins {
   set macro [$iterm getInst]
   set block [[$macro getMaster] getName]
   set box [$iterm getBBox]
@@ -234,15 +225,7 @@ foreach entry $macro_pins {
   set buffer [new_inst $trunk(pin_buffer) clock_pin_$name $x $y]
   set net [new_clock_net clock_pin_$name]
   [$buffer findITerm Y] connect $net
-  if {$gate ne ""} {
-    $gate swapMaster [[ord::get_db] findMaster $trunk(pin_gate)]
-    $gate setLocation [dbu $x] [dbu $y]
-    $gate setPlacementStatus PLACED
-    [$gate findITerm CLK] connect $net
-    [[$gate findITerm GCLK] getNet] setSigType CLOCK
-  } else {
-    $iterm connect $net
-  }
+  $iterm connect $net
   if {$block in $setting(blocks)} {
     set kind partition
   } else {
