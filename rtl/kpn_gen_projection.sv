@@ -142,7 +142,9 @@ module kpn_gen_projection #(
   end else begin : shared
     logic [255:0] held_word;
 
-    // Keep the previous word for clocks that span two words
+    // Keep the previous word for clocks that span two words, and for the fifth
+    // clock, which takes word 3 from its first read so that a preset write
+    // between the two reads cannot split it
     always_ff @(posedge word_clk) begin
       held_word <= current_word;
     end
@@ -163,7 +165,7 @@ module kpn_gen_projection #(
         for (int c = 0; c < CLOCKS; c++) begin
           j = (MULTIPLIERS * c + i) / 25;
           k = (MULTIPLIERS * c + i) % 25;
-          source = (j == ((c < WORDS) ? c : WORDS - 1)) ? current_word : held_word;
+          source = (c < WORDS && j == c) ? current_word : held_word;
           if (word_slot == SLOT_BITS'(c) && j < WORDS) begin
             factor = pixel_features[8*j +: 8];
             weight = source[8*k +: 8];

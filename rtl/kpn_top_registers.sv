@@ -51,8 +51,9 @@ module kpn_top_registers (
     .q   (request_seen)
   );
 
-  // Act once per request, and drop the acknowledge while the APB side is in reset
-  assign access = request_seen & ~acknowledge & ~apb_reset;
+  // Act once per request. Neither side takes a request in its reset, so the
+  // response word keeps its value while the core is in reset.
+  assign access = request_seen & ~acknowledge & ~apb_reset & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
