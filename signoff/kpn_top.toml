@@ -97,7 +97,7 @@ reason = "request and acknowledge levels of the four-phase register handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_address*", "u_apb.request_data*", "u_apb.request_write*", "u_registers.response_data*", "u_registers.response_error*"]
-reason = "request and response words, held from before the request or acknowledge rises until the handshake returns to idle"
+reason = "request and response words, held from before the request or acknowledge rises until the handshake returns to idle; the core side loads its response only outside the core's reset, so a reset leaves it unchanged"
 
 # Coverage exclusions
 [[coverage.exclude]]
