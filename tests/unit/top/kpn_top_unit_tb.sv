@@ -94,7 +94,21 @@ module kpn_top_unit_tb;
   logic        injected_feat_error = 1'b0;
 
   always #(CLK_HALF) clk = ~clk;
-  always #(PCLK_HALF) pclk = ~pclk;
+
+  // Run pclk free, or end one low half at a set delay after a clk edge
+  bit  pclk_align = 1'b0;
+  real pclk_phase = 0.0;
+
+  always begin
+    #(PCLK_HALF);
+    if (pclk_align) begin
+      @(posedge clk);
+      #(pclk_phase);
+      pclk_align = 1'b0;
+    end
+    pclk = 1'b1;
+    #(PCLK_HALF) pclk = 1'b0;
+  end
 
   kpn_top_reset reset_unit (
     .clk            (clk),
@@ -246,10 +260,10 @@ module kpn_top_unit_tb;
   // ---------------------------------------------------------------------
   // APB master
 
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit error, output int access_cycles);
+  // Start the setup phase at once, in a low half of pclk
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output int access_cycles);
     int watchdog;
-    @(negedge pclk);
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -273,6 +287,12 @@ module kpn_top_unit_tb;
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output int access_cycles);
+    @(negedge pclk);
+    apb_transfer(write, address, data, read_data, error, access_cycles);
   endtask
 
   task automatic apb_read(input logic [11:0] address, input logic [31:0] expected, input bit expected_error);
@@ -803,6 +823,77 @@ module kpn_top_unit_tb;
     apb_read(WIDTH, 32'd960, 1'b0);
   endtask
 
+  task automatic test_core_reset_read();
+    logic [31:0] data;
+    bit error;
+    int cycles;
+    realtime offset;
+    int refused;
+    int served;
+    int wrong;
+    realtime wrong_first;
+    realtime wrong_last;
+    $display("- WIDTH read cut by a core reset, at each offset and pclk phase");
+    for (int idle = 0; idle < 2; idle++) begin
+      refused = 0;
+      served = 0;
+      wrong = 0;
+      wrong_first = 1000.0;
+      wrong_last = -1.0;
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int step = 0; step <= 160; step++) begin
+          offset = 0.25 * step;
+          apb_write(WIDTH, 32'd100, 1'b0);
+
+          // Place the edge that ends the setup phase at the chosen clk phase.
+          // Without an idle cycle the request waits one pclk cycle for the
+          // write's handshake to return to idle.
+          if (idle == 1)
+            @(posedge pclk);
+          pclk_phase = 2.0 * CLK_HALF * phase / 8;
+          pclk_align = 1'b1;
+          if (idle == 1)
+            @(negedge pclk);
+          fork
+            apb_transfer(1'b0, WIDTH, 32'd0, data, error, cycles);
+            begin
+              @(posedge pclk);
+              #(offset);
+              rst_n = 1'b0;
+              #40;
+              rst_n = 1'b1;
+            end
+          join
+
+          // Sort the completion
+          if (error && data === 32'd0) begin
+            refused++;
+          end else if (!error && data === 32'd100) begin
+            served++;
+          end else begin
+            wrong++;
+            if (offset < wrong_first)
+              wrong_first = offset;
+            if (offset > wrong_last)
+              wrong_last = offset;
+            fail($sformatf("WIDTH read with rst_n falling %0.2f ns after the setup phase, pclk phase %0.3f ns: 0x%08h err %0d",
+                           offset, pclk_phase, data, error));
+          end
+
+          // Wait for the core to leave reset as the APB side sees it
+          while (core_reset_apb)
+            @(negedge pclk);
+        end
+      end
+      $display("- %0d reads %0s the write: %0d PSLVERR, %0d OKAY with 100, %0d other",
+               refused + served + wrong, idle == 1 ? "one cycle after" : "right after", refused, served, wrong);
+      if (wrong > 0)
+        $display("- other values with rst_n falling %0.2f to %0.2f ns after the setup phase", wrong_first, wrong_last);
+      if (refused == 0 || served == 0)
+        fail("the read offsets missed one of the outcomes");
+    end
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] data;
     bit error;
@@ -1039,6 +1130,7 @@ module kpn_top_unit_tb;
     test_registers();
     test_status();
     test_core_reset();
+    test_core_reset_read();
     test_apb_reset();
     test_tready_reset();
     test_luma();
