@@ -6,8 +6,8 @@ through it. Each row gives the failing case, its severity, the fix that the
 design carries, and the test or run that covers it. Rows R1 to R9 come from
 the review of the plan, and rows S1 to S4 from a second reading of the plan
 and the requirements. Rows P1 to P5 come from the review of the plan of
-release 1.1 (power and area recovery), and rows G1 to G4 from the review of
-the clock gates in front of the line memories and the banks. Test names are
+release 1.1 (power and area recovery), which is set aside, so their runs are
+still to come. Test names are
 runs of the top-level testbench (``tb/kpn_tb.sv``) or checks of ``make
 signoff``. A row whose run is still to come says so.
 
@@ -161,8 +161,8 @@ signoff``. A row whose run is still to come says so.
      - medium
      - the cut is split by level from the breakdown of release 1.0; most of
        it comes from the memories' clock pins (3.2 mW each whenever the clock
-       runs), which the clock gates of rows G1 to G4 stop in idle cycles; the
-       tile's logic and timing are left as released
+       runs), which clock gates ahead of the memories can stop in idle
+       cycles; the tile's logic and timing are left as released
      - ``make breakdown-gen`` and ``breakdown-app`` on release 1.0
        (runs/024); ``breakdown-top`` and the candidate still to come
    * - P4
@@ -188,42 +188,3 @@ signoff``. A row whose run is still to come says so.
      - ``make check-views-lib-bad`` (runs/024); ``make check-flat`` and
        ``check-views`` and the sign-off's ``electrical`` check on a routed
        top still to come
-   * - G1
-     - Two of the application's line memories reach only about 39 ps of
-       their 60 ps lead at FF in release 1.0, and the gate ahead of them
-       takes about 5 ps more, so their inputs need more hold buffers.
-     - low
-     - the tree stage searches every tap and size for each memory and keeps
-       the closest lead; the hold buffers are counted against release 1.0
-     - the application's final report (``macro_early_ff_ps``,
-       ``hold_buffers``) and the cell bar of ``signoff run``; still to come
-       on a gated application (34 ps on the tree stage's report, runs/024)
-   * - G2
-     - A bank's clock gate takes the enable about 30 ps before the bank's own
-       pin would, so the slot path is shorter than the bank pin's check
-       reports.
-     - medium
-     - flat timing is to end the slot path at the gate's enable as well as
-       at the bank's write enable; not done yet
-     - ``make check-flat`` (``checks/flat_timing.tcl``); still to come on
-       the gated top
-   * - G3
-     - A gated memory's model keeps its read word until the next access,
-       where the ungated model turned it unknown at the next idle edge, so a
-       capture one clock late is no longer seen.
-     - low
-     - none; a probe on a patched copy of the RTL, with the kernel return
-       register capturing a clock late, failed the workload, pauses and
-       random runs with either model, because the kernel then reaches the
-       application a clock late; the line memories' word buffers were not
-       probed
-     - open, listed in the README
-   * - G4
-     - A gate held open, by its enable tied high or its test enable tied to
-       ``scan_en``'s opposite, keeps the function, so no bench run or mutant
-       sees it.
-     - low
-     - the power figure is recorded, and a gate held open adds 3.2 mW a
-       memory
-     - the sign-off's ``record`` check against ``runs/signoff.csv`` once
-       the candidate's rows are recorded; still to come
