@@ -17,8 +17,11 @@ other and must both run while either reset is low. Hold ``rst_n`` and
 asynchronously, because the block synchronizes both edges.
 
 After ``rst_n`` you must restart the luma and the feature streams at the
-first beat of the same frame. Program WIDTH, HEIGHT and PRESET, and load
-the presets that you use, before the first beat of a frame. The preset
+first beat of the same frame. Load the presets that you use before the
+first beat of a frame. To change WIDTH, HEIGHT or PRESET for a frame, write
+them after the first beats of the previous frame have been accepted on both
+streams, and hold the first beats of the frame until the writes are
+complete, as :doc:`specification` describes (Stripe geometry). The preset
 memories are not reset, so they keep their contents across ``rst_n``.
 
 The clock tree of ``kpn_top`` is balanced to the registers inside its

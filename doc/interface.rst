@@ -163,8 +163,12 @@ pixels that it has not taken, for example while its kernel is still waiting
 for a slot.
 
 The source must present luma without waiting for feature acceptance, and the
-other way round. After ``rst_n`` it must restart both streams at the first
-beat of the same frame.
+other way round. The one exception is a change of WIDTH, HEIGHT or PRESET
+between frames n and n+1. The source then holds the first feature beat of
+frame n+1 until the first luma beat of frame n has been accepted, and the
+first beats of frame n+1 on both streams until the writes are complete (see
+:doc:`specification`, Stripe geometry). After ``rst_n`` it must restart both
+streams at the first beat of the same frame.
 
 Registers
 ---------
@@ -173,9 +177,11 @@ The register file is in the pclk domain. ID and APB_STATUS are read in the
 pclk domain and complete in the first access cycle. The other registers live
 in the core domain. An access to one of them is carried to the core by a
 request and acknowledge handshake and completes, with PREADY, when the core
-has acknowledged it, which takes about 3 clk and 3 pclk cycles. While the
-core is in reset, as the pclk side sees it, such an access completes in the
-first access cycle with PSLVERR and has no effect.
+has acknowledged it. At the specified clock periods it completes after 3
+wait states, or 4 when it follows another core register access without an
+idle cycle, because the handshake of that access must first return to idle.
+While the core is in reset, as the pclk side sees it, such an access
+completes in the first access cycle with PSLVERR and has no effect.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -223,23 +229,32 @@ first access cycle with PSLVERR and has no effect.
      - 32-bit lane of a preset word
 
 Unused fields read 0 and are ignored on writes. A write to WIDTH or HEIGHT
-outside its range completes with PSLVERR and leaves the register unchanged.
+whose field is outside its range completes with PSLVERR and leaves the
+register unchanged.
 An access to an address not in the map completes with PSLVERR, returns 0 and
 has no effect. Writes to ID and APB_STATUS are ignored and complete without
 error.
+
+APB_STATUS
+   CORE_RESET follows the core's own reset, which begins and ends at the 4th
+   clk edge after ``rst_n`` falls or rises, through two pclk stages. It
+   changes at the 2nd pclk edge after the core's reset begins or ends, and a
+   read returns it as it stands at the edge that ends the setup phase. Core
+   register accesses are refused with PSLVERR while it is 1.
 
 PRESET_DATA
    Offset 0x800 + 32 * word + 4 * lane writes bits
    [32 * lane + 31 : 32 * lane] of preset word ``word`` (0 to 63) in all
    four tiles. Preset p, feature j is word 4p + j. Reads return 0 without
-   error. The memories are not reset.
+   error while the core runs. The memories are not reset.
 
 STATUS
    LUMA_FRAMING and FEAT_FRAMING are set when a beat of that stream breaks
-   the framing rule, and are cleared by writing 1. A framing error in the
-   cycle that clears the bit leaves it set. Bit 2 is reserved for the
-   kernel-wait bit of the respin and reads 0 in revision A (see
-   `Revision B`_).
+   the framing rule, and are cleared by writing 1. When a beat accepted at
+   clk edge k breaks the rule, a STATUS read that the core takes at edge k+3
+   or later returns the bit set. A framing error in the cycle that clears
+   the bit leaves it set. Bit 2 is reserved for the kernel-wait bit of the
+   respin and reads 0 in revision A (see `Revision B`_).
 
 Revision B
 ----------
@@ -288,7 +303,8 @@ core takes the read. Edge k below is a rising edge of clk.
      - KERNEL_WAIT keeps its value, because the core keeps running. A
        STATUS read in the first pclk cycle after ``presetn`` rises completes
        once the synchronized APB reset ends, and returns the bit as it was.
-   * - both input streams always valid
+   * - both input streams always valid, and preset writes within the rate
+       of :doc:`specification` (Pipeline and latency)
      - STATUS bit 2 reads 0
      - KERNEL_WAIT stays 0, because the luma never waits on a kernel slot
 
@@ -328,12 +344,21 @@ Requests that meet
    * - core register access while ``rst_n`` is in effect
      - completes at once with PSLVERR, no effect
    * - core register access in flight when ``rst_n`` falls
-     - completes with PSLVERR; the write may or may not have taken effect
+     - completes with PSLVERR, and a write may or may not have taken effect.
+       An access whose acknowledge the pclk side saw before it saw the reset
+       completes normally, and a read returns the value from before the
+       reset.
    * - any APB access while ``presetn`` is in effect
-     - PREADY stays low until the synchronized APB reset ends, then the
-       access completes normally
+     - PREADY stays low until the synchronized APB reset ends. An access that
+       the master still holds when the APB reset ends is carried out then.
    * - core write in flight when ``presetn`` falls
-     - may or may not take effect in the core
+     - takes effect if the master still holds it when the APB reset ends,
+       possibly twice. One that the master drops during ``presetn`` may or
+       may not take effect.
+   * - core register access hit by both resets
+     - taken again when the APB reset ends, like an access that starts then,
+       so it completes with PSLVERR while the pclk side still sees the core
+       in reset and normally otherwise
    * - stream beats during ``rst_n``
      - not accepted; beats accepted before the reset are discarded
 

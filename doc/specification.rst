@@ -35,7 +35,15 @@ Geometry and preset selection take effect at frame boundaries. The luma path
 takes W and H from the registers when it accepts the first beat of a luma
 frame. The feature path takes W, H and the preset number when it accepts the
 first beat of a feature frame. Each path keeps its values for the whole
-frame, so you can write the next frame's geometry at any time.
+frame.
+
+Write the registers of frame n+1 after both paths have taken the first beat
+of frame n and before either takes the first beat of frame n+1. The feature
+path runs up to about a row ahead of the luma, and more than a frame ahead
+when frames are short. A source that changes the registers between frames
+must therefore hold the first feature beat of frame n+1 until the luma path
+has accepted the first beat of frame n, and the first beats of frame n+1 on
+both streams until the writes are complete.
 
 Formats
 -------
@@ -275,6 +283,15 @@ word, merges the 32-bit lane and writes the word back. Those memory cycles
 win over projection reads, so all four tiles stall together for the same
 cycles, and the write is complete 4 clocks after it is issued.
 
+Each preset write takes 2 clocks from every tile. A luma row at one beat a
+clock gives the tiles W+4 clocks, and the tile that serves the most columns
+of the row needs 4 * ceil(W / 4) of them. With both streams always valid the
+tiles therefore gain g = W + 4 - 4 * ceil(W / 4) clocks a row (4 when W is
+a multiple of 4) and run up to about a row ahead. Preset writes during a
+frame make the luma wait once they exceed about (W + g * R) / 2 in any R
+consecutive rows, which is about W/2 in a burst or g/2 a row over a longer
+time.
+
 Writes to the active preset take effect word by word, so a pixel whose
 projection is in flight during such a write can combine old and new words.
 To avoid that, load an inactive preset and select it for the next frame.
@@ -319,6 +336,9 @@ The only crossings are the APB request and acknowledge handshake with its
 held data, the two resets and the two reset-state indications. All of them
 pass through ``kpn_sync``, three stages on clk and two on pclk.
 
+Either clock may stop while both resets are high. Transfers of its domain
+and core register accesses wait until it runs again.
+
 Resets
 ------
 
@@ -329,10 +349,18 @@ reset. Both clocks must run while a reset is low. Only control state is
 reset. The preset memories and the kernel banks keep their contents, and
 the geometry, preset select and status return to their reset values.
 
-A reset takes effect at a clock edge, never between edges. The stream
-TREADYs fall one clock before the synchronous reset reaches the logic behind
-them, so no beat is accepted at the edge that resets the logic. While a
-domain is in reset no port of it accepts a transfer.
+A reset takes effect at a clock edge, never between edges. Count the first
+edge of a domain's clock after its reset pin changes as edge 1. When
+``rst_n`` falls, the stream TREADYs are low after edge 4 and
+``m_axis_filt_tvalid`` is low after edge 5. The core logic is reset at
+every clk edge from edge 5 after ``rst_n`` falls to edge 4 after it rises,
+and the TREADYs can be high after that last edge. The TREADYs thus fall one
+clock before the reset reaches the logic behind them, so no beat is
+accepted at an edge that resets the logic. The APB logic is reset at every
+pclk edge from edge 3 after ``presetn`` falls to edge 2 after it rises, and
+PREADY is low after each of them. Each count can be one edge later when the
+pin changes within the setup window of edge 1. While a domain is in reset no
+port of it accepts a transfer.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -355,16 +383,19 @@ output (TVALID low), flushes every pipeline, clears the row phases and the
 kernel tags, and returns WIDTH, HEIGHT, PRESET and STATUS to their reset
 values. An APB access to a core register while the core is in reset, as the
 pclk side sees it, completes at once with PSLVERR, and so does one that was
-waiting for the core when the reset began. Beats accepted before the reset
-are discarded. After ``rst_n`` the source must stop both streams and restart
-them at the first beats of the same frame, because luma and features are
-paired by their position in the frame.
+still waiting for the core's acknowledge when the pclk side saw the reset.
+A write refused in this way may or may not have taken effect. An access
+whose acknowledge the pclk side saw first completes normally, and a read
+then returns the value from before the reset. Beats accepted before the
+reset are discarded. After ``rst_n`` the source must stop both streams and
+restart them at the first beats of the same frame, because luma and
+features are paired by their position in the frame.
 
 A reset of ``presetn`` alone returns the APB slave to idle and leaves the
-core running with its configuration. A core write that was in flight when
-``presetn`` fell may or may not take effect. PREADY stays low while the APB
-logic is in reset, so an access that starts in the first cycle after
-``presetn`` rises completes once the synchronized reset has ended.
+core running with its configuration. PREADY stays low while the APB logic
+is in reset, and an access that the master still holds when that reset
+ends is carried out then. A core write that the master drops during
+``presetn`` may or may not take effect.
 
 Modes
 -----
@@ -809,13 +840,15 @@ exactly one half rounds up. With valid kernels P + 128 stays at or below
 262,016, under 2^18, so the clamp still never acts.
 
 The kernel-wait bit tells you whether the feature source fell behind the
-luma since the current luma frame began. It records every clock in which
+luma since the current luma frame began. Preset writes beyond the rate given
+in `Pipeline and latency`_ set it too. It records every clock in which
 the top holds ``s_axis_luma_tready`` low while ``s_axis_luma_tvalid`` is
 high and the core runs, which is the application's wait on a kernel slot
 (see `Kernel slots`_). TREADY leaves reset at the same edge as the core, so
 a reset never sets the bit. A stripe whose features keep pace with the luma
-never waits and leaves the bit at 0. Writing 1 to the bit has no effect. A
-reset of ``rst_n`` alone clears it with the rest of STATUS. A reset of
-``presetn`` alone leaves it as it was, because the core keeps running, so
-you can still read it once the APB side is out of reset. When the bit
-changes, as seen by a STATUS read, is given in :doc:`interface`.
+and whose preset writes stay within that rate never waits and leaves the bit
+at 0. Writing 1 to the bit has no effect. A reset of ``rst_n`` alone clears
+it with the rest of STATUS. A reset of ``presetn`` alone leaves it as it
+was, because the core keeps running, so you can still read it once the APB
+side is out of reset. When the bit changes, as seen by a STATUS read, is
+given in :doc:`interface`.
