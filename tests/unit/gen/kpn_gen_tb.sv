@@ -7,11 +7,16 @@ module kpn_gen_tb;
   parameter int MULTIPLIERS = 25;
   localparam int CLOCKS = (100 + MULTIPLIERS - 1) / MULTIPLIERS;
 
+  // Presets of small weights, for which the kernel shows a change of any tap
+  localparam int SPLIT_PRESET [4] = '{1, 2, 5, 6};
+
   typedef struct {
     logic [199:0] kernel;
+    logic [199:0] alternative;
     logic [11:0]  tag;
     int           preset;
     int           accepted_at;
+    bit           split;
   } entry_t;
 
   logic         clk;
@@ -53,6 +58,16 @@ module kpn_gen_tb;
   bit           took_pixel;
   int           presented;
   logic [199:0] held_data;
+
+  // Write-split cases, whose pixel may take the old or the new word 3
+  bit           splitting;
+  int           split_preset;
+  logic [199:0] split_kernel [2];
+  int           split_taken_at;
+  byte          split_result;
+  int           split_cases;
+  int           split_old;
+  int           split_new;
 
   kpn_gen #(
     .MULTIPLIERS (MULTIPLIERS)
@@ -105,6 +120,12 @@ module kpn_gen_tb;
         for (int j = 0; j < 4; j++)
           words[j] = shadow[4 * feat_preset + j];
         entry.kernel = kernel(words, feat_data);
+        entry.split = splitting && feat_preset == 4'(split_preset);
+        if (entry.split) begin
+          entry.kernel = split_kernel[0];
+          entry.alternative = split_kernel[1];
+          split_taken_at = cycle;
+        end
         entry.tag = {feat_phase, feat_column};
         entry.preset = feat_preset;
         entry.accepted_at = cycle;
@@ -118,7 +139,13 @@ module kpn_gen_tb;
           fail("kernel without a pixel");
         end else begin
           entry = expected.pop_front();
-          if (kern_data !== entry.kernel || {kern_phase, kern_column} !== entry.tag)
+          if (entry.split) begin
+            split_result = (kern_data === entry.kernel) ? "o" : (kern_data === entry.alternative) ? "n" : "x";
+            if (split_result == "x")
+              fail($sformatf("kernel %0d of preset %0d matches neither word 3: got %h, old word gives %h, new word gives %h",
+                             delivered, entry.preset, kern_data, entry.kernel, entry.alternative));
+          end
+          if ((!entry.split && kern_data !== entry.kernel) || {kern_phase, kern_column} !== entry.tag)
             fail($sformatf("kernel %0d tag %03x: got %h, expected %h tag %03x", delivered,
                            {kern_phase, kern_column}, kern_data, entry.kernel, entry.tag));
           if (cycle - entry.accepted_at < latency_min)
@@ -226,9 +253,122 @@ module kpn_gen_tb;
       usable[p] = (p >= first && p <= last);
   endtask
 
+  // Take one pixel of preset p and write a lane of its word 3 at an offset.
+  // An idle tile takes the pixel at the edge it is presented, so the offset
+  // counts from the take, and the delay moves the take through the clocks of
+  // the tile's pixel cycle. A busy tile takes it a few edges later, so the
+  // offset counts from the first edge it is presented.
+  task automatic write_split(int p, int lane, int offset, int delay, bit busy, output int written_after);
+    logic [255:0] words [4];
+    logic [31:0]  old_lane;
+    logic [31:0]  new_lane;
+    logic [31:0]  features;
+    bit           alike;
+    int           bytes;
+    int           tries;
+    logic [199:0] mixed;
+    int           word;
+    int           filler;
+    int           leading;
+    int           trailing;
+    int           origin;
+    bit           shown;
+    int           written_at;
+
+    word = 4 * p + 3;
+    filler = p + 8;
+    for (int j = 0; j < 4; j++)
+      words[j] = shadow[4 * p + j];
+    old_lane = words[3][32*lane +: 32];
+
+    // Draw new data for which the old word, the new word and every mix of
+    // their used bytes give different kernels, so that any split shows
+    bytes = (lane == 7) ? 2 : 4;
+    tries = 0;
+    do begin
+      tries++;
+      features = $urandom();
+      new_lane = lane_data(word, lane);
+      split_kernel[0] = kernel(words, features);
+      words[3][32*lane +: 32] = new_lane;
+      split_kernel[1] = kernel(words, features);
+      alike = (split_kernel[0] === split_kernel[1]);
+      for (int mix = 1; mix < (1 << bytes) - 1; mix++) begin
+        for (int b = 0; b < bytes; b++)
+          words[3][32*lane+8*b +: 8] = mix[b] ? new_lane[8*b +: 8] : old_lane[8*b +: 8];
+        mixed = kernel(words, features);
+        alike |= (mixed === split_kernel[0] || mixed === split_kernel[1]);
+      end
+      words[3][32*lane +: 32] = old_lane;
+    end while (alike && tries < 1000);
+    if (alike)
+      fail($sformatf("no data found that shows a split of lane %0d", lane));
+
+    // Start from an empty tile with no write in flight
+    drain();
+    while (cycle - last_write < 8) begin
+      @(posedge clk);
+      #0.1;
+    end
+    split_preset = p;
+    split_result = "-";
+    split_taken_at = -1;
+    splitting = 1'b1;
+    origin = busy ? -1 : cycle + 1 + delay + ((offset < 0) ? -offset : 0);
+    shown = 1'b0;
+    written_at = -1;
+    leading = busy ? 3 : 0;
+    trailing = 0;
+
+    // Present the pixel, fillers of another preset around it when busy, and the write
+    while (written_at < 0 || split_taken_at < 0 || trailing < 2) begin
+      if (!feat_valid || took_pixel) begin
+        feat_valid = 1'b0;
+        if (leading > 0) begin
+          feat_valid = 1'b1;
+          feat_preset = 4'(filler);
+          leading--;
+        end else if (!shown && (busy || cycle + 1 == origin)) begin
+          feat_valid = 1'b1;
+          feat_preset = 4'(p);
+          shown = 1'b1;
+          origin = cycle + 1;
+          if (!busy && feat_ready !== 1'b1)
+            fail("idle tile not ready for the pixel");
+        end else if (shown) begin
+          feat_valid = busy;
+          feat_preset = 4'(filler);
+          trailing++;
+        end
+        feat_data = (feat_preset == 4'(p)) ? features : $urandom();
+        {feat_phase, feat_column} = 12'(presented);
+        presented += int'(feat_valid);
+      end
+      if (written_at < 0 && origin >= 0 && cycle + 1 == origin + offset) begin
+        pw_valid = 1'b1;
+        pw_address = {6'(word), 3'(lane)};
+        pw_data = new_lane;
+      end
+      @(posedge clk);
+      #0.1;
+      if (pw_valid)
+        written_at = cycle;
+      pw_valid = 1'b0;
+    end
+
+    drain();
+    splitting = 1'b0;
+    written_after = written_at - split_taken_at;
+    split_cases++;
+    split_old += int'(split_result == "o");
+    split_new += int'(split_result == "n");
+  endtask
+
   initial begin
     int count;
     int start_cycle;
+    string line;
+    int written_after;
     errors = 0;
     cycle = 0;
     accepted = 0;
@@ -239,6 +379,10 @@ module kpn_gen_tb;
     was_held = 1'b0;
     took_pixel = 1'b0;
     presented = 0;
+    splitting = 1'b0;
+    split_cases = 0;
+    split_old = 0;
+    split_new = 0;
     for (int p = 0; p < 16; p++) begin
       outstanding[p] = 0;
       usable[p] = 1'b0;
@@ -284,6 +428,44 @@ module kpn_gen_tb;
       fail("stream slower than one pixel per CLOCKS cycles");
     drain();
     $display("tile: shortest accept-to-take latency %0d cycles", latency_min);
+
+    $display("tile: lane writes to word 3 of the pixel's preset around its take");
+
+    // Set the scale of these presets to 12, the top of their range, so that
+    // small logit changes reach the kernel
+    for (int n = 0; n < 4; n++) begin
+      int p;
+      p = SPLIT_PRESET[n];
+      pw_valid = 1'b1;
+      pw_address = {6'(4 * p + 3), 3'd7};
+      pw_data = {shadow[4 * p + 3][255:240], 8'd12, shadow[4 * p + 3][231:224]};
+      @(posedge clk);
+      #0.1;
+      pw_valid = 1'b0;
+      repeat (7) @(posedge clk);
+      #0.1;
+    end
+
+    // Report each case as the write's edge less the pixel's take, then o or n
+    // for the word that the kernel matched
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int delay = 0; delay < CLOCKS; delay++) begin
+        line = "";
+        for (int offset = -3; offset <= 12; offset++) begin
+          write_split(SPLIT_PRESET[(offset + 3) % 4], lane, offset, delay, 1'b0, written_after);
+          line = {line, $sformatf(" %0d%c", written_after, split_result)};
+        end
+        $display("tile: idle, lane %0d, delay %0d:%s", lane, delay, line);
+      end
+      line = "";
+      for (int offset = 0; offset <= 20; offset++) begin
+        write_split(SPLIT_PRESET[offset % 4], lane, offset, 0, 1'b1, written_after);
+        line = {line, $sformatf(" %0d%c", written_after, split_result)};
+      end
+      $display("tile: busy, lane %0d:%s", lane, line);
+    end
+    $display("tile: %0d write cases, %0d kernels of the old word, %0d of the new word",
+             split_cases, split_old, split_new);
 
     $display("tile: random stream, back-pressure and writes to unused presets");
     feat_percent = 70;
