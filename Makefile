@@ -48,11 +48,18 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 bench: bench-gen bench-app bench-top
 early: early-gen early-app early-top
 
-# CI: the benches, the generator tile through placement with its floorplan
-# and scan check (seen failing on a case with wrong settings), and the early
-# runs of every level
+# Unit tests of the generator tile (25 and 20 multipliers), the application
+# and the top's own logic
+.PHONY: unit unit-gen unit-app unit-top
+unit: unit-gen unit-app unit-top
+unit-gen unit-app unit-top: unit-%:
+	@tests/unit/$*/run.sh
+
+# CI: the benches, the unit tests, the generator tile through placement with
+# its floorplan and scan check (seen failing on a case with wrong settings),
+# and the early runs of every level
 .PHONY: test test-flow
-test: bench test-flow early
+test: bench unit test-flow early
 test-flow: place-gen check-place-gen check-bad-case
 
 # Every level of both revisions from the netlist to GDS, their sign-off runs, and

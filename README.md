@@ -170,7 +170,8 @@ result is signed off by `signoff` alone.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: sign-off's lock, design, bench, coverage and mutant checks of every level, placement of `kpn_gen` with its floorplan and scan check, and `signoff run --early` on every level (about 25 minutes on 15 cores) |
+| `make test` | the test command of CI: sign-off's lock, design, bench, coverage and mutant checks of every level, the unit tests, placement of `kpn_gen` with its floorplan and scan check, and `signoff run --early` on every level (about 25 minutes on 15 cores) |
+| `make unit` | the unit tests of the generator tile at 25 and 20 multipliers, the application and the top's own logic (Verilator; `unit-gen`, `unit-app`, `unit-top` alone) |
 | `make synth` | synthesis of every level |
 | `make place` | floorplan, power grid, scan and placement of every level |
 | `make final-gen`, `final-app`, `final-top` | a level to GDS |
