@@ -44,5 +44,11 @@ reason = "the flow swaps the flops for scan flops and stitches the chains after 
 
 # Registers that synthesis drops
 [[retimed]]
-registers = ["softmax.held_tap*", "softmax.held_pair_tap*", "softmax.normalize_lane*.lane.reciprocal*"]
-reason = "synthesis removes the bits whose next state is a constant one: the upper bits of the tap numbers that a compare group cannot change, and the reciprocal's leading bit; what they feed is compared over random runs"
+registers = [
+  "softmax.held_tap[2]", "softmax.held_tap[3]", "softmax.held_tap[4]", "softmax.held_tap[7]", "softmax.held_tap[8]", "softmax.held_tap[9]",
+  "softmax.held_tap[12]", "softmax.held_tap[13]", "softmax.held_tap[14]", "softmax.held_tap[17]", "softmax.held_tap[18]", "softmax.held_tap[19]",
+  "softmax.held_tap[22]", "softmax.held_tap[23]", "softmax.held_tap[24]", "softmax.held_tap[27]", "softmax.held_tap[28]", "softmax.held_tap[29]",
+  "softmax.held_tap[30]", "softmax.held_tap[31]", "softmax.held_tap[32]", "softmax.held_tap[33]", "softmax.held_tap[34]",
+  "softmax.held_pair_tap[4]", "softmax.held_pair_tap[9]", "softmax.reciprocal_held[12]",
+]
+reason = "synthesis removes the bits whose next state is a constant: bits 4 to 2 of the tap numbers of candidates 0 to 5, all of candidate 6, which always holds tap 24, bit 4 of both pair taps, and bit 12 of the reciprocal, which lies between 4096 and 8065. What they feed is compared over random runs where the proof is incomplete"
