@@ -268,9 +268,7 @@ puts $out "patch_cells [llength $added]"
 puts $out "slew_resized_cells [llength $resized]"
 puts $out "rerouted_nets [llength $touched]"
 close $out
-if {[route_changes patch $patch(iterations)]} {
-  stage_end
-  return
+if {![route_changes patch $patch(iterations)]} {
+  finish_routed patch $patch(iterations)
 }
-finish_routed patch $patch(iterations)
 stage_end
