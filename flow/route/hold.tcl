@@ -177,7 +177,7 @@ if {[dict size $endpoints] == 0 && [llength $repaired] == 0} {
   puts $out "slew_repaired_cells 0"
   close $out
   stage_end
-  return
+  exit
 }
 
 # Insert the buffers beside the pins

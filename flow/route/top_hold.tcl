@@ -360,7 +360,7 @@ if {[dict size $endpoints] == 0 && [llength $repaired] == 0 && [llength $skew_ce
   puts $out "slew_repaired_cells 0"
   close $out
   stage_end
-  return
+  exit
 }
 
 # Setup slack of a pin at the slow corner
@@ -479,13 +479,11 @@ puts $out "skew_cells [llength $skew_cells] $skew(buffer)"
 puts $out "port_buffer_cells [llength $port_buffer_cells] $hold(port_buffer)"
 puts $out "rerouted_nets [llength $touched]"
 close $out
-if {[route_changes hold $hold(iterations)]} {
-  stage_end
-  return
-}
-finish_routed hold $hold(iterations)
-lassign [corner_slack ss max] setup_wns
-if {$setup_wns < $hold(setup_margin)} {
-  puts "hold: setup at ss is [format %.1f $setup_wns] ps, under the margin of $hold(setup_margin) ps"
+if {![route_changes hold $hold(iterations)]} {
+  finish_routed hold $hold(iterations)
+  lassign [corner_slack ss max] setup_wns
+  if {$setup_wns < $hold(setup_margin)} {
+    puts "hold: setup at ss is [format %.1f $setup_wns] ps, under the margin of $hold(setup_margin) ps"
+  }
 }
 stage_end
