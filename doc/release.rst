@@ -15,8 +15,7 @@ Both revisions were built from the RTL in an empty build folder by one
 uninterrupted ``make -j4 release`` on a clean clone of that commit, which
 signed off every level of both revisions with the release bars, ran the
 project's checks on both and their bad cases, and built the hand-off views
-(runs/023, the build of record). The commits after it change only the
-run records, the README and this note.
+(runs/023, the build of record).
 
 Contents
 --------
@@ -125,3 +124,16 @@ Known limitations
   not override the parameter.
 - No sign-off configuration exists for a stepping with the kernel-wait bit
   alone (see :doc:`integration`, Stepping with the kernel-wait bit alone).
+
+Faults found after the release
+------------------------------
+
+Two faults of release 1.0 are mended on main, which is not yet released:
+
+- A core register read in flight when ``rst_n`` falls can complete OKAY
+  with the register's reset value instead of PSLVERR or the value from
+  before the reset. Discard a core register read that completes while
+  the core's reset begins.
+- With ``MULTIPLIERS`` = 20 a preset write to word 3 of the active preset
+  can give a pixel in flight a word that never existed. Release 1.0 is
+  built with 25 multipliers, where every word is read once.

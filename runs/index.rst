@@ -390,6 +390,16 @@ standard cells without taps and macros.
      - 0 after routing
      - not recorded
      - :doc:`024-power-breakdown`
+   * - rebuild-2
+     - all
+     - mended RTL, every level to sign-off; the top fails on one slew pin, port skew and its record, revision B's top respin on one router marker
+     - gen +13.5, app +4.6, top +25.1
+     - 0
+     - gen +7.4, app +6.9, top +5.1 (patch stage)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`025-reset-read-and-word-split`
 
 Testbench and mutants
 ---------------------

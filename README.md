@@ -19,44 +19,54 @@ application, and the top's own logic fills the gaps between them.
 
 Release 1.0 is commit `f9a5c1e` ([doc/release.rst](doc/release.rst)). To
 build it, check out that commit and run `make -j4 release` from an empty
-build folder (6 h 21 min on 15 cores, runs/023). The figures of this
-section are release 1.0's.
+build folder (6 h 21 min on 15 cores, runs/023).
 
-Main holds the work toward release 1.1, which is not built to sign-off
-yet. Its first step gates the clocks of the line memories and the kernel
-banks with their own enables, because a memory's clock pin draws 3.2 mW
-whenever its clock runs (runs/024). That changes the RTL of the two
-memory wrappers and the tree stages, and the generator tile stays as
-released. The breakdown of release 1.0's partitions (`make breakdown-gen
-breakdown-app`) and the memories' activity stand in runs/024. A candidate
-application on the frozen outline has not finished: its hold stage stopped
-on DRT-1231 and its routed setup missed by 21.4 ps on the kernel store's
-port paths (runs/024). What release 1.1 still needs is listed under Open
-items.
+Main holds release 1.0's design with two faults of its RTL mended, each
+with a unit test that fails before the mend (runs/025):
 
-Release 1.0 in detail: one uninterrupted `make -j4 release` on a clean
-clone of `f9a5c1e`, from an empty build folder, built both revisions from the RTL and signed off every
-level of both with the release bars, under which an open item fails
-(runs/023, 6 h 21 min). That build is the build of record. The project's
-checks pass on both revisions, each bad case fails as it must, and `make
-handoff` built the hand-off views of both revisions. `signoff/pending` is
-empty, and `runs/signoff.csv` was renewed from that build.
+- A core register read in flight when `rst_n` fell could complete OKAY
+  with the register's reset value. The core's side of the handshake now
+  takes no request while the core is in reset (`kpn_top_registers`).
+- At `MULTIPLIERS` = 20 a preset write between the two reads of word 3
+  could give a pixel a word that never existed. The fifth clock now takes
+  word 3 from its first read (`kpn_gen_projection`). The 25-multiplier
+  netlist of `kpn_gen` is unchanged, byte for byte.
 
-- Revision A is the frozen base. Its partitions repeat those of runs/016
-  and runs/022, and its top those of runs/022 at every stage and of
-  runs/019 from the trunk stage on, byte for byte.
+The tile's sign-off exempts from its RTL check exactly the 26 register bits
+that synthesis drops, and the specification and the interface give the
+preset-write rate, the register-write window and the reset and handshake
+timing that the design has. The power and area work toward release 1.1 is
+set aside, and the memory clock gates that it had added are taken out
+again (runs/024 keeps release 1.0's power breakdown).
+
+Main was built from the RTL in an empty build folder by one `make -j4
+signoff` on a clean clone, which signed off every level of both revisions
+and ran the project's checks on both with their bad cases (runs/025). It
+ran without the release bars and did not renew `runs/signoff.csv`, so main
+is not a release. `kpn_gen`, `kpn_app` and `kpn_app_b` pass and repeat
+release 1.0's figures. The new top (revision A) is not signed off: its
+sign-off fails on one slew pin (321.3 ps against 320 ps) and one port
+register's clock skew (62.1 ps against 42.1 ps), both on the
+`s_axis_luma_tvalid` path, and on its record row, which is not renewed.
+Its respin of revision B stopped with one router marker, so `kpn_top_b`
+was not run. These misses stand in `signoff/pending`. Release 1.0
+(`f9a5c1e`) stays the signed-off build.
+
+- Revision A is the base. Its partitions are those of release 1.0, and its
+  top is laid out again from the mended RTL.
 - Revision B is the metal-only respin with the rounding in `kpn_app` and
   the sticky kernel-wait bit in `kpn_top`, built from revision A's routed
-  databases by `flow/respin` and signed off with a `[frozen]` table. The
-  rounding takes 21 spare gates and the kernel-wait bit 4 and a spare flop,
-  no base cell moves, and the XOR below M1 is empty at both levels.
-  `kpn_gen` does not change, so its revision B is its base.
+  databases by `flow/respin` with the patches in `eco/` and signed off
+  with a `[frozen]` table. `kpn_gen` does not change, so its revision B is
+  its base.
 
 | Level | Revision A | Revision B |
 |---|---|---|
-| `kpn_gen` | PASS 29, setup +13.5 ps, hold +7.4 ps | the base of revision A |
-| `kpn_app` | PASS 29, setup +4.6 ps, hold +6.9 ps | PASS 30, setup +4.6 ps, hold +6.9 ps |
-| `kpn_top` | PASS 30, setup +52.3 ps, hold +5.2 ps | PASS 31, setup +48.1 ps, hold +5.2 ps |
+| `kpn_gen` | PASS 28, setup +13.5 ps, hold +7.4 ps | the base of revision A |
+| `kpn_app` | PASS 28, setup +4.6 ps, hold +6.9 ps | PASS 29 |
+| `kpn_top` | FAIL: clocks, electrical, record (26 passed), setup +25.1 ps | respin not built |
+
+The target table below gives release 1.0's figures (runs/023).
 
 ### Targets
 
@@ -90,10 +100,9 @@ the period at synthesis, and gives up one pixel per clock (runs/001).
 ### Freezes
 
 The RTL of commit `75f6467` is frozen for release 1.0, and the outlines
-with it. Release 1.1 changes the RTL of the two gated memory wrappers and
-their instances only, and keeps every outline (the application's floorplan
-takes its frozen core width instead of deriving it). The testbench and its
-vectors are locked with the limits. The limits hold each level's die area as a goal (kpn_gen at most 15,200 um2,
+with it. Main changes that RTL only in the two mends above, and keeps every
+outline. The testbench and its vectors are locked with the limits. The
+limits hold each level's die area as a goal (kpn_gen at most 15,200 um2,
 kpn_app 13,250 um2, kpn_top 104,200 um2), and the throughput goal is 1000
 pixels a kilo-clock, one pixel per clock within a row at 25 multipliers.
 `signoff lock` passes with the limits in `signoff/`. Revision B changes
@@ -102,45 +111,33 @@ routed databases from M1 up.
 
 ## Open items
 
-Release 1.1 (power and area recovery):
-
-- No build of the gated application or top has reached sign-off, so the
-  power saving of the gates (about 17.5 mW estimated from the Liberty and
-  the memories' activity, runs/024) is not measured. The candidate
-  application needs its kernel store's port paths closed again and a
-  hold stage that survives DRT-1231.
-- The top's breakdown and its hold-buffer classes on release 1.0, which
-  set the hold-buffer target, are still to run (`make breakdown-top`,
-  `make hold-classes-top`).
-- The partitions' views now declare a 100 ps maximum transition on every
-  input but the clock and carry setup checks measured with flat timing's
-  derates at 100 ps (`flow/route/abstract.tcl`, `view_liberty.py`, with
-  `make check-views-lib-bad`). That moves the checks by +20 to +49 ps
-  (runs/024), and it has not been judged against flat timing on a routed
-  top. The hand-off Liberty of the partitions is still written the old
-  way, so it no longer equals the flow's views.
-- The top's unneeded hold buffers are not taken out, and flat timing does
-  not yet end the slot path at a bank's clock gate (design review G2).
-- A gated memory's model keeps its read word until the next access, where
-  the ungated one turned it unknown at the next idle edge. A probe with
-  the kernel return register capturing a clock late still failed the
-  bench, and the line memories' word buffers were not probed (design
-  review G3).
-- Revision B has not been carried onto a new base, and the recording
-  runs and the release run of 1.1 have not run.
-
-Release 1.0:
-
+- Main is not released: no release run with the release bars has run on
+  it, and `runs/signoff.csv` still holds release 1.0's figures, so the
+  top's rows of both revisions are to be renewed by recording runs first.
+- On the new top the views read the paths from `u_luma.luma_valid_reg`
+  into the application's height registers up to 22.6 ps better than flat
+  timing at SS (`make check-views`, runs/025). Flat timing passes (setup
+  +13.6 ps, hold +9.8 ps at SS), and the hand-off Liberty of the
+  partitions is still written without the views' derates.
+- Five live register bits of the tile's maximum tree (`held_pair_tap`
+  bits 2, 3, 7 and 8 and `carry_peak[16]`) and 84 bits of the normalize
+  lanes are compared by the RTL check over random runs only, because they
+  depend on bits that synthesis drops, which have no reset in the RTL
+  (runs/025). The check passes.
 - The hold buffers that the tree stage placed and that routing made
-  unnecessary are not taken out (about 1,100 of the top's 2,123, runs/019),
-  and the banks' clock leads at FF are not fitted to their inputs.
-- The views' setup checks at the partitions' inputs carry no derate, and the
-  global stage leaves 27 partition inputs above the 100 ps of slew that the
-  views assume (runs/017, runs/019). Flat timing judges those paths, and
-  the top's sign-off agrees with it within 2.3 ps on the worst of them
-  (`make check-views`, runs/023).
-- The router's restart session (`flow/route/top_droute.tcl`) has not run,
-  because no build since it was written met DRT-1231.
+  unnecessary are not taken out, and the banks' clock leads at FF are not
+  fitted to their inputs. A trim of them was tried on release 1.0's top
+  (1,613 buffers after the hold stage against 2,112) but is not part of
+  the flow.
+- The power and area recovery of release 1.1 is set aside. Its plan stands
+  in the design review (P1 to P5) and release 1.0's breakdown in runs/024.
+  Clock gates ahead of the line memories and banks would save about
+  17.5 mW by estimate, but the gated application missed setup by 21.4 ps
+  after routing.
+- The partitions' hold stage has no restart session for DRT-1231, which
+  stopped one application build (runs/024). The top's restart session
+  (`flow/route/top_droute.tcl`) has not run, because no build since it was
+  written met the error.
 - Two surviving mutants change the ports only where the specification
   leaves them free (bank 3's written tag, one FIFO entry's clock gate), so
   no test was found for them (runs/020). Seven survivors in all stand in
@@ -154,11 +151,6 @@ Release 1.0:
   at an SRAM are estimates (see the integration notes, Estimates).
 - No sign-off configuration exists for a stepping with the kernel-wait bit
   alone (see the integration notes).
-- In steps 3 and 4 of `make signoff` of release 1.0, make gave its job
-  slots to the checks before the top's sign-off runs and its respin; in
-  runs/023 they started 8 and 9 minutes late. Main runs the checks in a
-  make with slots of their own (`CHECK_JOBS`), which no release run has
-  used yet.
 
 ## Using the repository
 
