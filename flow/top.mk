@@ -25,7 +25,7 @@ endef
 # reuse the partitions' scripts, which the keys therefore name too.
 $(eval $(call top_stage,cts,$(TOP_DIR)/place.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/top_balance.tcl $(ROUTE_DIR)/top_scan.tcl $(PNR_DIR)/scan.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,trunk,$(TOP_DIR)/cts.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/top_balance.tcl $(call pnr_sdc,$(TOP))))
-$(eval $(call top_stage,global,$(TOP_DIR)/trunk.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/top_repair.tcl $(ROUTE_DIR)/top_strip.tcl $(ROUTE_DIR)/route.tcl $(call pnr_sdc,$(TOP))))
+$(eval $(call top_stage,global,$(TOP_DIR)/trunk.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(ROUTE_DIR)/top_corridor.tcl $(ROUTE_DIR)/top_repair.tcl $(ROUTE_DIR)/top_strip.tcl $(ROUTE_DIR)/route.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,route,$(TOP_DIR)/global.odb $(top_block_views),$(ROUTE_DIR)/top_common.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,eco,$(TOP_DIR)/route.odb $(top_block_views),$(ROUTE_DIR)/eco.tcl $(call pnr_sdc,$(TOP))))
 $(eval $(call top_stage,hold,$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef $(top_block_views),$(ROUTE_DIR)/top_repair.tcl $(ROUTE_DIR)/top_strip.tcl $(ROUTE_DIR)/top_droute.tcl $(ROUTE_DIR)/top_restart.tcl $(call pnr_sdc,$(TOP))))

@@ -220,9 +220,15 @@ if {[dict size $offsets]} {
 # port budgets refer to: s_axis_luma_tvalid met u_luma.luma_sof_reg by 7.7 ps at SS
 # in runs/016. Such a register gets a delay buffer at its clock pin while its input
 # path stays under the target and the paths that it launches keep the target.
+# A stream register is a port register too, and sign-off holds its clock within 5%
+# of the period of the port registers' mean: in runs/025 three buffers put
+# u_luma.s_tready_reg 62.1 ps after the mean, against 42.1 ps. A register keeps
+# its clock once its latest arrival is within one buffer's delay of the stage's
+# own skew limit.
 set stream(target) 20
 set stream(room) 20
 set stream(rounds) 4
+set stream(step) 15
 set stream(ports) {s_axis_luma_tvalid s_axis_luma_tlast s_axis_luma_tuser s_axis_feat_tvalid s_axis_feat_tlast s_axis_feat_tuser}
 proc worst_setup {args} {
   set path [lindex [find_timing_paths -path_delay max -scenes ss -group_path_count 1 -endpoint_path_count 1 {*}$args] 0]
@@ -247,6 +253,15 @@ for {set round 0} {$round < $stream(rounds)} {incr round} {
     set launched [worst_setup -from $clock_pin]
     if {$launched < $stream(target) + $stream(room)} {
       puts [format "stream: %s input %.1f ps, launches at %.1f ps, clock left" $name $slack $launched]
+      continue
+    }
+    set offsets [port_offsets [dict create $name 1]]
+    if {![dict exists $offsets $name]} {
+      error "stream: $name has no clock arrival among the port registers"
+    }
+    set latest [tcl::mathfunc::max {*}[dict values [dict remove [dict get $offsets $name] pin]]]
+    if {$latest + $stream(step) > $skew(limit)} {
+      puts [format "stream: %s input %.1f ps, clock %+.1f ps off the port registers' mean, clock left" $name $slack $latest]
       continue
     }
     set inst [sta::sta_to_db_inst [$clock_pin instance]]
