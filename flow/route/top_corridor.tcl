@@ -1,4 +1,4 @@
-# Repeaters of a stream input along the way that its wire can take
+# Repeaters of nets from the west channel to the north strip along their way
 
 # s_axis_luma_tvalid arrives 380 ps into the 842 ps cycle at the west pins, in the
 # channel between the west tiles, and its loads (the luma stage's TREADY, valid and
@@ -9,10 +9,18 @@
 # wire climbed past the tile's east edge and came back 42 um west along the strip
 # on M2, a slew repeater of this stage drove that detour (40.7 fF, 293 ps of slew
 # at its far end), and the path missed setup by 46.4 ps after routing (release 1.0
-# kept +54 ps on the same floorplan). Here the chain from the port's buffer to the
-# loads is taken out and built again along the channel and the gap between the
-# west banks, up the lane between the north-west bank and the application, and
-# into the strip, with a repeater at the end of each leg.
+# kept +54 ps on the same floorplan). The luma stage's TLAST and TUSER registers
+# stand at the same pins, and their nets to the framing check in the strip took
+# the same way: once this stage had rebuilt the TVALID chain alone, the repeaters
+# that the hold and patch stages put on them left 425.6 and 343.3 ps of slew at
+# sign-off, the first with a repeater 34 um back west of the one before it.
+#
+# Every net driven in the channel between the west tiles, by a cell other than a
+# buffer or by an input port's buffer, whose chain of single-load buffers ends on
+# loads in the north strip east of the west tiles, has that chain taken out and
+# built again along the channel and the gap between the west banks, up the lane
+# between the north-west bank and the application, and into the strip, with a
+# repeater at the end of each leg.
 
 # Output net of an instance
 proc corridor_output {inst} {
@@ -56,63 +64,119 @@ proc corridor_positions {points leg} {
   return [list $total $positions]
 }
 
-# Rebuild the chain of one input port
-# Returns the names of the new repeaters.
-proc corridor_repeaters {port buffer leg prefix} {
-  set bterm [[block] findBTerm $port]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    error "corridor: no port $port"
-  }
-  set iterms [[$bterm getNet] getITerms]
-  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    error "corridor: $port does not drive one buffer alone"
-  }
-  set port_buffer [[lindex $iterms 0] getInst]
-  set head [corridor_output $port_buffer]
-
-  # The chain: buffers that are each the only load of the net before them
+# Chain of buffers from a load of a net: each buffer is the only load of the net
+# before it. Returns {buffers loads}.
+proc corridor_chain {first} {
   set chain {}
-  set net $head
+  set inst [$first getInst]
   while {1} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set inst [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
-      break
-    }
     lappend chain $inst
     set net [corridor_output $inst]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set next [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$next getMaster] getName]] || [$next isFixed]} {
+      return [list $chain $loads]
+    }
+    set inst $next
   }
+}
 
-  # The floorplan's lane and strip
+# The floorplan's channel, lane and strip, in um
+proc corridor_geometry {} {
   set app [lindex [lmap inst [macros] {expr {[[$inst getMaster] getName] eq "kpn_app" ? $inst : [continue]}}] 0]
   set app_box [$app getBBox]
+  set geometry [dict create strip_low [um [$app_box yMax]] \
+    strip_y [expr {([um [$app_box yMax]] + [um [[[block] getCoreArea] yMax]]) / 2}]]
   set lane_west -inf
+  set tiles {}
   foreach inst [macros] {
     set box [$inst getBBox]
-    if {[[$inst getMaster] getType] eq "BLOCK" && [$box xMax] <= [$app_box xMin] && [$box yMax] > [$app_box yMax] - [dbu 10]} {
+    if {[$box xMax] > [$app_box xMin]} {
+      continue
+    }
+    if {[$box yMax] > [$app_box yMax] - [dbu 10]} {
       set lane_west [expr {max($lane_west, [um [$box xMax]])}]
     }
+    if {[[$inst getMaster] getName] eq "kpn_gen"} {
+      lappend tiles [list [um [$box yMin]] [um [$box yMax]] [um [$box xMax]]]
+    }
   }
-  if {$lane_west == -inf} {
-    error "corridor: no macro west of [$app getName] reaches the north strip"
+  if {$lane_west == -inf || [llength $tiles] != 2} {
+    error "corridor: the floorplan has no lane west of [$app getName] or not two west tiles"
   }
-  set lane_x [expr {($lane_west + [um [$app_box xMin]]) / 2}]
-  set strip_y [expr {([um [$app_box yMax]] + [um [[[block] getCoreArea] yMax]]) / 2}]
+  lassign [lsort -real -index 0 $tiles] south north
+  dict set geometry lane_west $lane_west
+  dict set geometry lane_x [expr {($lane_west + [um [$app_box xMin]]) / 2}]
+  dict set geometry channel_east [expr {max([lindex $south 2], [lindex $north 2])}]
+  dict set geometry channel_low [lindex $south 1]
+  dict set geometry channel_high [lindex $north 0]
+  return $geometry
+}
 
-  # The loads must stand in the strip east of the lane
+# Nets to rebuild: {driver_iterm first_buffer_iterm} pairs
+proc corridor_nets {geometry} {
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    # A buffer drives only as an input port's buffer
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [llength [$input getBTerms]] == 0} {
+        continue
+      }
+    }
+    lassign [corridor_pin_xy $driver] x y
+    if {$x > [dict get $geometry channel_east] || $y < [dict get $geometry channel_low] || $y > [dict get $geometry channel_high]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getInst] isFixed]} {
+        continue
+      }
+      lassign [corridor_chain $iterm] chain loads
+      set far 1
+      foreach load $loads {
+        lassign [corridor_pin_xy $load] load_x load_y
+        if {$load_y < [dict get $geometry strip_low] || $load_x < [dict get $geometry channel_east]} {
+          set far 0
+        }
+      }
+      if {$far} {
+        lappend found [list $driver $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+# Rebuild one chain from a driver pin through its first buffer
+# Returns the names of the new repeaters.
+proc corridor_rebuild {geometry driver first buffer leg prefix} {
+  set head [$driver getNet]
+  set label "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  lassign [corridor_chain $first] chain loads
   set load_x 0.0
   set load_y 0.0
   foreach iterm $loads {
     lassign [corridor_pin_xy $iterm] x y
-    if {$y < [um [$app_box yMax]] || $x < $lane_west} {
-      error "corridor: $port has a load at ($x, $y) outside the north strip east of the lane"
-    }
     set load_x [expr {$load_x + $x / [llength $loads]}]
     set load_y [expr {$load_y + $y / [llength $loads]}]
   }
+  puts "corridor: $label, chain [lmap inst $chain {$inst getName}], loads [lmap iterm $loads {[$iterm getInst] getName}]"
 
-  # Take the chain out: the loads move to the port buffer's net
-  puts "corridor: $port through [$port_buffer getName], chain [lmap inst $chain {$inst getName}], loads [lmap iterm $loads {[$iterm getInst] getName}]"
+  # Take the chain out: the loads move to the driver's net
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $head
@@ -132,8 +196,10 @@ proc corridor_repeaters {port buffer leg prefix} {
     }
   }
 
-  # New repeaters from the loads back to the port
-  lassign [corridor_pin_xy [lindex [lmap iterm [$port_buffer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]] start_x start_y
+  # New repeaters from the loads back to the driver
+  lassign [corridor_pin_xy $driver] start_x start_y
+  set lane_x [dict get $geometry lane_x]
+  set strip_y [dict get $geometry strip_y]
   set points [list [list $start_x $start_y] [list $lane_x $start_y] [list $lane_x $strip_y] [list $load_x $load_y]]
   lassign [corridor_positions $points $leg] length positions
   set pins [lmap iterm $loads {get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
@@ -157,7 +223,23 @@ proc corridor_repeaters {port buffer leg prefix} {
     set pins [get_pins [string map {\\ {}} [$inst getName]]/A]
   }
   puts [format "corridor: %s, %d chain buffers replaced by %d repeaters over %.0f um to %d loads at (%.1f, %.1f)" \
-    $port [llength $chain] [llength $cells] $length [llength $loads] $load_x $load_y]
+    $label [llength $chain] [llength $cells] $length [llength $loads] $load_x $load_y]
+  return $cells
+}
+
+# Rebuild every such chain
+proc corridor_repeaters {buffer leg prefix} {
+  set geometry [corridor_geometry]
+  set nets [corridor_nets $geometry]
+  if {[llength $nets] == 0} {
+    error "corridor: no net from the west channel reaches the north strip through buffers"
+  }
+  set cells {}
+  foreach item $nets {
+    lassign $item driver first
+    lappend cells {*}[corridor_rebuild $geometry $driver $first $buffer $leg $prefix]
+  }
+  puts "corridor: [llength $nets] nets, [llength $cells] repeaters"
   return $cells
 }
 set ::corridor_index 0

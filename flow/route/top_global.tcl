@@ -28,10 +28,10 @@ puts "Moved [pull_input_buffers 10] input buffers to their ports"
 detailed_placement
 check_placement -verbose
 
-# Take the luma stream's TVALID along the lane to the strip (top_corridor.tcl)
+# Take the nets from the west channel to the strip along the lane (top_corridor.tcl)
 source $route_dir/top_corridor.tcl
 set global(corridor_leg) 60
-corridor_repeaters s_axis_luma_tvalid BUFx12f_ASAP7_75t_[primary_vt] $global(corridor_leg) corridor
+corridor_repeaters BUFx12f_ASAP7_75t_[primary_vt] $global(corridor_leg) corridor
 detailed_placement
 check_placement -verbose
 
