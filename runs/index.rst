@@ -400,6 +400,26 @@ standard cells without taps and macros.
      - 0
      - not recorded
      - :doc:`025-reset-read-and-word-split`
+   * - corridor-1
+     - kpn_top
+     - s_axis_luma_tvalid along the lane; routed and signed off, failed on the slew of the luma TLAST and TUSER nets (425.6 ps)
+     - +27.5 (patch stage)
+     - 0
+     - +6.3 (patch stage)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`026-top-west-channel-nets`
+   * - corridor-2
+     - kpn_top
+     - every west-channel net to the strip along the lane; routed, SIGNOFF PASS with its record renewed
+     - +40.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,837.8
+     - :doc:`026-top-west-channel-nets`
 
 Testbench and mutants
 ---------------------

@@ -39,19 +39,19 @@ kpn_gen,synth_cells,36113
 kpn_gen,timed_endpoints,20972
 kpn_gen,wire_length_um,187259
 kpn_top,bench_pixels_per_kclock,1000
-kpn_top,cell_area_um2,1858.48
+kpn_top,cell_area_um2,1837.77
 kpn_top,core_area_um2,102383
 kpn_top,die_area_um2,103870
 kpn_top,excepted_endpoints,440
 kpn_top,exceptions,10
-kpn_top,hold_slack_ns,0.003421
+kpn_top,hold_slack_ns,0.005268
 kpn_top,max_delays_ns,0.8417
 kpn_top,period_ns,0.8417
-kpn_top,power_mw,185.308
-kpn_top,setup_slack_ns,0.052316
-kpn_top,synth_cells,7299
-kpn_top,timed_endpoints,13434
-kpn_top,wire_length_um,281450
+kpn_top,power_mw,185.263
+kpn_top,setup_slack_ns,0.04005
+kpn_top,synth_cells,7318
+kpn_top,timed_endpoints,13442
+kpn_top,wire_length_um,280714
 kpn_top_b,bench_pixels_per_kclock,1000
 kpn_top_b,cell_area_um2,1858.48
 kpn_top_b,core_area_um2,102383

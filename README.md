@@ -10,7 +10,7 @@ in all.
 
 ![kpn_top routed](doc/images/kpn_top_labelled.png)
 
-The routed top of runs/023, drawn by `make image-top-labelled`
+The routed top of runs/026, drawn by `make image-top-labelled`
 (`flow/pnr/labelled_image.py`). The four tiles take the corners, each with
 its reserved M7 band, the four banks stand in the channels beside the
 application, and the top's own logic fills the gaps between them.
@@ -39,18 +39,24 @@ timing that the design has. The power and area work toward release 1.1 is
 set aside, and the memory clock gates that it had added are taken out
 again (runs/024 keeps release 1.0's power breakdown).
 
-Main was built from the RTL in an empty build folder by one `make -j4
-signoff` on a clean clone, which signed off every level of both revisions
-and ran the project's checks on both with their bad cases (runs/025). It
-ran without the release bars and did not renew `runs/signoff.csv`, so main
-is not a release. `kpn_gen`, `kpn_app` and `kpn_app_b` pass and repeat
-release 1.0's figures. The new top (revision A) is not signed off: its
-sign-off fails on one slew pin (321.3 ps against 320 ps) and one port
-register's clock skew (62.1 ps against 42.1 ps), both on the
-`s_axis_luma_tvalid` path, and on its record row, which is not renewed.
-Its respin of revision B stopped with one router marker, so `kpn_top_b`
-was not run. These misses stand in `signoff/pending`. Release 1.0
-(`f9a5c1e`) stays the signed-off build.
+The build of main is runs/025 for the partitions and runs/026 for the top.
+runs/025 ran `make -j4 signoff` on a clean clone in an empty build folder:
+`kpn_gen`, `kpn_app` and `kpn_app_b` passed their sign-off there with
+release 1.0's figures, and the top failed it. runs/026 mended the cause of
+the top's misses in its global stage: the nets from the west pins to the
+luma stage in the north strip (`s_axis_luma_tvalid` and the registered
+TLAST and TUSER) took their repeaters across the north-west tile, and now
+go along the channel, the lane beside the application and the strip
+(`flow/route/top_corridor.tcl`). It ran in a copy of runs/025's build
+folder, where the stages' content keys decided what ran again: the top
+from its global stage on, its sign-off, the respin of revision B and the
+checks. The partitions' databases came out equal to runs/025's byte for
+byte. `kpn_top` passed its sign-off with its record row renewed, and its
+`rtl` check proves the routed netlist's registers equal to the mended RTL.
+Revision B's respin of the new top and its sign-off had not ended when
+this was written, so `kpn_top_b` is not signed off (`signoff/pending`).
+No run used the release bars, so main is not a release, and
+release 1.0 (`f9a5c1e`) stays the released build.
 
 - Revision A is the base. Its partitions are those of release 1.0, and its
   top is laid out again from the mended RTL.
@@ -62,11 +68,15 @@ was not run. These misses stand in `signoff/pending`. Release 1.0
 
 | Level | Revision A | Revision B |
 |---|---|---|
-| `kpn_gen` | PASS 28, setup +13.5 ps, hold +7.4 ps | the base of revision A |
-| `kpn_app` | PASS 28, setup +4.6 ps, hold +6.9 ps | PASS 29 |
-| `kpn_top` | FAIL: clocks, electrical, record (26 passed), setup +25.1 ps | respin not built |
+| `kpn_gen` | PASS 28, setup +13.5 ps, hold +7.4 ps (runs/025) | the base of revision A |
+| `kpn_app` | PASS 28, setup +4.6 ps, hold +6.9 ps (runs/025) | PASS 29 (runs/025) |
+| `kpn_top` | PASS 29, setup +40.1 ps, hold +5.3 ps (runs/026) | respin and sign-off not ended |
 
-The target table below gives release 1.0's figures (runs/023).
+The new top has 12,379 placed cells with 1,615 hold buffers, setup
++40.1 ps at SS (worst path `s_axis_luma_tvalid` to `u_luma.s_tready_reg`),
+hold +5.3 ps at FF, 1.81% VDD and 1.69% VSS drop and 185.3 mW at TT on
+the workload (runs/026). The target table below gives release 1.0's
+figures (runs/023).
 
 ### Targets
 
@@ -112,13 +122,17 @@ routed databases from M1 up.
 ## Open items
 
 - Main is not released: no release run with the release bars has run on
-  it, and `runs/signoff.csv` still holds release 1.0's figures, so the
-  top's rows of both revisions are to be renewed by recording runs first.
+  it, and no build of main has run from an empty folder since the top's
+  global stage changed (runs/026 continued in a copy of runs/025's build
+  folder). `runs/signoff.csv` holds runs/026's rows for the top
+  and release 1.0's rows for `kpn_top_b` and the partitions, which main
+  repeats.
 - On the new top the views read the paths from `u_luma.luma_valid_reg`
-  into the application's height registers up to 22.6 ps better than flat
-  timing at SS (`make check-views`, runs/025). Flat timing passes (setup
-  +13.6 ps, hold +9.8 ps at SS), and the hand-off Liberty of the
-  partitions is still written without the views' derates.
+  into the application's height registers up to 22.6 ps worse than flat
+  timing at SS (`make check-views`, runs/026), so the top sees them with
+  less slack than they have. Flat timing passes (setup +13.6 ps, hold
+  +8.8 ps at SS), and the hand-off Liberty of the partitions is still
+  written without the views' derates.
 - Five live register bits of the tile's maximum tree (`held_pair_tap`
   bits 2, 3, 7 and 8 and `carry_peak[16]`) and 84 bits of the normalize
   lanes are compared by the RTL check over random runs only, because they
@@ -136,8 +150,8 @@ routed databases from M1 up.
   after routing.
 - The partitions' hold stage has no restart session for DRT-1231, which
   stopped one application build (runs/024). The top's restart session
-  (`flow/route/top_droute.tcl`) has not run, because no build since it was
-  written met the error.
+  (`flow/route/top_droute.tcl`) met the error once, in runs/025's patch
+  stage, and routed the stage clean.
 - Two surviving mutants change the ports only where the specification
   leaves them free (bank 3's written tag, one FIFO entry's clock gate), so
   no test was found for them (runs/020). Seven survivors in all stand in
