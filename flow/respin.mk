@@ -58,9 +58,18 @@ $(RESPIN_APP)/final.gds: $(RESPIN_APP)/final.def
 
 # Sticky kernel-wait bit in the top
 # The session finds the partitions' views beside its own folder, as a top build does.
+# Its router runs on RESPIN_TOP_THREADS and for RESPIN_TOP_ITERATIONS passes. One
+# pass on two threads took 53 to 66 minutes and left a short between a new wire
+# and a base wire: 1 in runs/025 and 2 in runs/026, one of them at the same place
+# in both (_00100_ against _00020_ at x 214.3, y 207.7). The passes after the
+# first reroute the changed nets around such markers; flow/respin/common.tcl runs
+# one pass unless RESPIN_ROUTE_ITERATIONS says otherwise.
+RESPIN_TOP_THREADS ?= 6
+RESPIN_TOP_ITERATIONS ?= 3
 $(eval $(call content_key,$(RESPIN_TOP)/respin.key,$(RESPIN_BASE_TOP)/final.odb $(RESPIN_BASE_TOP)/final.spef \
   $(RESPIN_COMMON) $(PNR_LEVEL_FILES_kpn_top) $(RESPIN_SCRIPTS)/top_sticky.tcl $(call pnr_sdc,kpn_top) \
-  $(foreach block,kpn_gen kpn_app,$(foreach corner,ss tt ff,$(RESPIN_VIEWS)/$(block)/abstract/$(block)_$(corner).lib)),$(PNR_SETTINGS)))
+  $(foreach block,kpn_gen kpn_app,$(foreach corner,ss tt ff,$(RESPIN_VIEWS)/$(block)/abstract/$(block)_$(corner).lib)),$(PNR_SETTINGS) \
+  RESPIN_TOP_THREADS=$(RESPIN_TOP_THREADS) RESPIN_TOP_ITERATIONS=$(RESPIN_TOP_ITERATIONS)))
 
 $(RESPIN_TOP)/respin_base.rpt: $(RESPIN_TOP)/respin.key
 	@$(foreach block,kpn_gen kpn_app,ln -sfn $(abspath $(RESPIN_VIEWS)/$(block)) $(RESPIN_TOP_TREE)/$(block);)
@@ -71,7 +80,8 @@ $(RESPIN_TOP)/respin_base.rpt: $(RESPIN_TOP)/respin.key
 
 $(RESPIN_TOP)/respin_routed.odb: $(RESPIN_TOP)/respin.key $(RESPIN_TOP)/respin_base.rpt
 	@echo "respin: sticky bit in kpn_top from $(RESPIN_BASE_TOP), log in $(RESPIN_TOP)/respin.log"
-	@$(call respin_env,kpn_top,$(RESPIN_TOP),$(RESPIN_BASE_TOP)) $(OPENROAD) -no_init -no_splash -exit \
+	@$(call respin_env,kpn_top,$(RESPIN_TOP),$(RESPIN_BASE_TOP)) ROUTE_THREADS=$(RESPIN_TOP_THREADS) \
+	  RESPIN_ROUTE_ITERATIONS=$(RESPIN_TOP_ITERATIONS) $(OPENROAD) -no_init -no_splash -exit \
 	  $(RESPIN_SCRIPTS)/top_sticky.tcl >$(RESPIN_TOP)/respin.log 2>&1 || \
 	  { grep -E "ERROR|Error" $(RESPIN_TOP)/respin.log | tail -5; rm -f $@; exit 1; }
 	@grep -E "^respin: ([0-9]+ spare gates|spare flop|detailed route)" $(RESPIN_TOP)/respin.log
