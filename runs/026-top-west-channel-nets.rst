@@ -175,5 +175,61 @@ registers up to 22.6 ps worse than flat timing at SS, as in runs/025.
 Revision B
 ~~~~~~~~~~
 
-The top's respin of revision B on the new base ran beside the sign-off;
-its result was not in when this was written.
+The top's respin ran beside the sign-off as ``make signoff`` runs it, one
+router pass on two threads: 3,163 s, and the finishing session stopped on
+``respin: 2 router markers on the changed nets``. One was a short on M2
+between ``_00100_`` (the start-of-frame flag inverted, which the respin
+taps) and the base net ``_00020_`` at (214.3, 207.7), the same marker as in
+runs/025; the other a short on M5 between the tapped TVALID net, now a
+corridor net in the lane, and the base net ``kern_data[132]`` at (197.2,
+178.3). The respin of the top now routes on 6 threads for 3 passes
+(``RESPIN_TOP_THREADS``, ``RESPIN_TOP_ITERATIONS`` in ``flow/respin.mk``,
+9cfe524). Run again, its router took 1,171 s, its violations fell from
+155 after the first pass to 81, all between base wires, and the finishing
+session read::
+
+  router_markers_on_change 0
+  router_markers_between_base_wires 81
+  moved_instances 0
+  spare_flop_setup_ss_ps 117.2 s_axis_luma_tvalid -> spare_status_flop_2/D
+  level_setup_wns_ss_ps 38.6
+  level_hold_wns_ff_ps 5.3
+
+The sticky bit takes 4 spare gates and one spare flop, as before. The
+patched copies of revision B's RTL and testbench were those of runs/025,
+whose inputs did not change, and every patch in ``eco/`` applies to main's
+``rtl/`` and ``tb/`` (``patch --dry-run``). Revision B's checks and every bad case
+passed (``make checks-b checks-bad check-bad-case check-timing-bad
+check-feed-points-bad check-views-bad check-views-lib-bad checks-b-bad
+check-handoff-sdc-bad``). The XOR of each revision against its base is
+empty below M1::
+
+  xor: kpn_app ... 18 layers below M1, 0 failing
+  xor: kpn_top ... 18 layers below M1, 0 failing
+
+The first sign-off of ``kpn_top_b`` (with ``--record``) failed on its
+``levels`` check alone: ``kpn_app: no run of its own has judged this
+GDS``. The application's respin finishing step had written its GDS again
+in this build, equal to runs/025's but for the dates in its header, so
+the sign-off of ``kpn_app_b`` in runs/025 no longer named it, and that run
+counted the application's power as 0 (151.7 mW for the top against
+185.3 mW). ``kpn_app_b`` was signed off again on 12 threads, and
+``kpn_top_b`` again with ``--record``::
+
+  SIGNOFF PASS kpn_app_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS kpn_top_b: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``kpn_top_b`` reads setup +39.6 ps at SS (``s_axis_luma_tvalid`` to
+``u_luma.s_tready_reg/D``), hold +5.3 ps at FF, port skew 29.4 ps with 110
+port registers, 1.79% VDD and 1.69% VSS drop and 185.2 mW at TT, with no
+change to ports, tree, placement, base layers, pins or outline (its
+``[frozen]`` table). Both tops' rows of ``runs/signoff.csv`` are those of
+this run's recording sign-offs; the comparing run of ``kpn_top`` passed
+against its row, and no comparing run of ``kpn_top_b`` followed its
+recording.
+
+Not run
+-------
+
+No ``make release`` (release bars, hand-off views) ran on main, and no
+build of main ran from an empty folder after the global stage changed.

@@ -420,6 +420,16 @@ standard cells without taps and macros.
      - 0
      - 1,837.8
      - :doc:`026-top-west-channel-nets`
+   * - corridor-2-b
+     - kpn_top_b
+     - respin of the sticky bit on corridor-2, three router passes on 6 threads, no marker on the change, XOR empty below M1; SIGNOFF PASS with its record renewed
+     - +39.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,837.8
+     - :doc:`026-top-west-channel-nets`
 
 Testbench and mutants
 ---------------------

@@ -53,16 +53,16 @@ kpn_top,synth_cells,7318
 kpn_top,timed_endpoints,13442
 kpn_top,wire_length_um,280714
 kpn_top_b,bench_pixels_per_kclock,1000
-kpn_top_b,cell_area_um2,1858.48
+kpn_top_b,cell_area_um2,1837.77
 kpn_top_b,core_area_um2,102383
 kpn_top_b,die_area_um2,103870
 kpn_top_b,excepted_endpoints,440
 kpn_top_b,exceptions,10
-kpn_top_b,hold_slack_ns,0.003421
+kpn_top_b,hold_slack_ns,0.005268
 kpn_top_b,max_delays_ns,0.8417
 kpn_top_b,period_ns,0.8417
-kpn_top_b,power_mw,185.286
-kpn_top_b,setup_slack_ns,0.04806
-kpn_top_b,synth_cells,7297
-kpn_top_b,timed_endpoints,13438
-kpn_top_b,wire_length_um,281641
+kpn_top_b,power_mw,185.243
+kpn_top_b,setup_slack_ns,0.039614
+kpn_top_b,synth_cells,7259
+kpn_top_b,timed_endpoints,13446
+kpn_top_b,wire_length_um,280827

@@ -49,12 +49,16 @@ TLAST and TUSER) took their repeaters across the north-west tile, and now
 go along the channel, the lane beside the application and the strip
 (`flow/route/top_corridor.tcl`). It ran in a copy of runs/025's build
 folder, where the stages' content keys decided what ran again: the top
-from its global stage on, its sign-off, the respin of revision B and the
-checks. The partitions' databases came out equal to runs/025's byte for
+from its global stage on, its sign-off, the respin of revision B, the
+checks of both revisions and their bad cases. The partitions' databases came out equal to runs/025's byte for
 byte. `kpn_top` passed its sign-off with its record row renewed, and its
 `rtl` check proves the routed netlist's registers equal to the mended RTL.
-Revision B's respin of the new top and its sign-off had not ended when
-this was written, so `kpn_top_b` is not signed off (`signoff/pending`).
+The top's respin of revision B routed without a marker on its changed
+nets once its router ran three passes, its XOR against the base is empty
+below M1, and `kpn_top_b` passed its sign-off with its record row renewed,
+after `kpn_app_b` was signed off again on its rewritten GDS. Both
+revisions now pass sign-off at every level, and `signoff/pending` is
+empty.
 No run used the release bars, so main is not a release, and
 release 1.0 (`f9a5c1e`) stays the released build.
 
@@ -69,8 +73,8 @@ release 1.0 (`f9a5c1e`) stays the released build.
 | Level | Revision A | Revision B |
 |---|---|---|
 | `kpn_gen` | PASS 28, setup +13.5 ps, hold +7.4 ps (runs/025) | the base of revision A |
-| `kpn_app` | PASS 28, setup +4.6 ps, hold +6.9 ps (runs/025) | PASS 29 (runs/025) |
-| `kpn_top` | PASS 29, setup +40.1 ps, hold +5.3 ps (runs/026) | respin and sign-off not ended |
+| `kpn_app` | PASS 28, setup +4.6 ps, hold +6.9 ps (runs/025) | PASS 29 (runs/026, on the layout of runs/025) |
+| `kpn_top` | PASS 29, setup +40.1 ps, hold +5.3 ps (runs/026) | PASS 29, setup +39.6 ps, hold +5.3 ps (runs/026) |
 
 The new top has 12,379 placed cells with 1,615 hold buffers, setup
 +40.1 ps at SS (worst path `s_axis_luma_tvalid` to `u_luma.s_tready_reg`),
@@ -124,9 +128,8 @@ routed databases from M1 up.
 - Main is not released: no release run with the release bars has run on
   it, and no build of main has run from an empty folder since the top's
   global stage changed (runs/026 continued in a copy of runs/025's build
-  folder). `runs/signoff.csv` holds runs/026's rows for the top
-  and release 1.0's rows for `kpn_top_b` and the partitions, which main
-  repeats.
+  folder). `runs/signoff.csv` holds runs/026's rows for both tops and
+  release 1.0's rows for the partitions, which main repeats.
 - On the new top the views read the paths from `u_luma.luma_valid_reg`
   into the application's height registers up to 22.6 ps worse than flat
   timing at SS (`make check-views`, runs/026), so the top sees them with
